@@ -1,0 +1,417 @@
+CPRI IQ deframer interface
+==========================
+
+``cpri_dfr`` terminates the CPRI downlink at line rate option 7 and hands
+eight time-aligned antenna-carriers to the digital up-converter. This page
+gives what you see at the ports and in the registers, with the timing and the
+outcome of every case in which two requests meet. The formats of the link and
+the internal structure are in the design plan (sections *Link format* and
+*Units*).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency
+     - Reset
+   * - ``lnk_clk``
+     - SerDes recovered clock
+     - 122.88 MHz
+     - ``lnk_rst_n``, active low, asynchronous assert, released on ``lnk_clk``
+   * - ``loc_clk``
+     - radio PLL
+     - 122.88 MHz
+     - ``loc_rst_n``, active low, asynchronous assert, released on ``loc_clk``
+
+The two clocks are asynchronous. Either may be up to 1000 ppm faster than the
+other. Each reset is released inside the block two edges of its own clock
+after the port rises. While ``scan_mode`` is 1 the reset ports act directly.
+
+Ports
+-----
+
+Every output is registered. Inputs are sampled on the rising edge of the clock
+named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Clock
+     - Description
+   * - ``lnk_data``
+     - in
+     - 64
+     - ``lnk_clk``
+     - decoded link bytes, byte ``i`` on ``lnk_data[8i+7:8i]``, byte 0 first in time
+   * - ``lnk_kflag``
+     - in
+     - 8
+     - ``lnk_clk``
+     - bit ``i`` marks byte ``i`` as a K character
+   * - ``ulk_rd_data``
+     - out
+     - 32
+     - ``lnk_clk``
+     - register read data to the uplink framer
+   * - ``ulk_rd_valid``
+     - out
+     - 1
+     - ``lnk_clk``
+     - read data is valid
+   * - ``ulk_rd_ready``
+     - in
+     - 1
+     - ``lnk_clk``
+     - the uplink framer takes the read data
+   * - ``ulk_hf_strobe``
+     - in
+     - 1
+     - ``lnk_clk``
+     - uplink hyperframe departure, one cycle high
+   * - ``ulk_lof``
+     - out
+     - 1
+     - ``lnk_clk``
+     - loss of frame, 1 while the aligner is not locked
+   * - ``frm_strobe``
+     - in
+     - 1
+     - ``loc_clk``
+     - 10 ms radio frame strobe, one cycle high
+   * - ``smp_valid``
+     - out
+     - 1
+     - ``loc_clk``
+     - the sample outputs are valid
+   * - ``smp_sof``
+     - out
+     - 1
+     - ``loc_clk``
+     - first sample of a radio frame
+   * - ``smp_slot``
+     - out
+     - 2
+     - ``loc_clk``
+     - carrier within the lane
+   * - ``smp_i0``, ``smp_q0``
+     - out
+     - 16 each
+     - ``loc_clk``
+     - lane 0 (carriers 0 to 3), two's complement
+   * - ``smp_i1``, ``smp_q1``
+     - out
+     - 16 each
+     - ``loc_clk``
+     - lane 1 (carriers 4 to 7), two's complement
+   * - ``scan_en``
+     - in
+     - 1
+     - test
+     - scan shift enable, 0 in function
+   * - ``scan_mode``
+     - in
+     - 1
+     - test
+     - test mode, 0 in function
+   * - ``scan_in``
+     - in
+     - 16
+     - test
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - test
+     - chain outputs
+
+Uplink read return
+------------------
+
+``ulk_rd_valid`` and ``ulk_rd_data`` follow the usual valid and ready rule. A
+word is transferred at a rising edge of ``lnk_clk`` at which both
+``ulk_rd_valid`` and ``ulk_rd_ready`` are 1. While ``ulk_rd_valid`` is 1 and
+the word has not been transferred, ``ulk_rd_data`` holds its value and
+``ulk_rd_valid`` stays 1. Read words are returned in the order in which their
+packets arrived. While ``ulk_rd_valid`` is 0, ``ulk_rd_data`` is 0.
+
+A return FIFO of four words sits behind the port. A read packet that finds the
+FIFO full is dropped and counted in ``READ_DROPS``. The first word of a read
+reaches the port at most 8 link cycles after the last byte of its control word
+was sampled at ``lnk_data``.
+
+Sample output
+-------------
+
+Each local cycle carries one complex sample on each lane while ``smp_valid``
+is 1. In the four cycles of a slot, ``smp_slot`` counts 0, 1, 2, 3 and lane
+0 carries carrier ``smp_slot`` while lane 1 carries carrier ``smp_slot + 4``.
+``smp_sof`` is 1 in the cycle of slot position 0 whose samples are the first
+of a radio frame. While ``smp_valid`` is 0 every other sample output is 0. A
+disabled carrier (``CARRIER_ENABLE``) gives 0 on I and Q in its cycles, with
+``smp_valid`` still 1.
+
+Timing from the frame strobe
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Let ``S`` be the rising edge of ``loc_clk`` at which ``frm_strobe`` is sampled
+1 after having been sampled 0. The frame point is ``P = S + READ_OFFSET``
+(edges). At an alignment, buffers ``k`` and ``k + 4`` are read at address 0 at
+edge ``P + 4 + k`` for ``k`` from 0 to 3, and every later slot ``j`` reads them
+at edge ``P + 4 + 4j + k``. The sample that carrier ``c`` computes from a read
+at edge ``R`` appears on the ports in the cycle after edge ``R + L``, where the
+read latency ``L`` is 8 local cycles in the base revision and 10 in the final
+revision, the same for every carrier.
+
+The read side has three ways of taking a frame point:
+
+* Alignment. The read side is not running and the configuration is valid and
+  the reference carrier's write-valid flag is 1. The read pointer is set to
+  address 0 (with the write pointer's wrap bit), the phase to 0, the loop's
+  target fill to the fill at that moment, and every window is cleared. The
+  first slot's outputs carry ``smp_sof``.
+* On time. The read side is running and ``P`` lies exactly ``FRAME_CYCLES``
+  edges after the previous frame point. Nothing changes except that the slot
+  that starts at ``P + 4`` carries ``smp_sof``.
+* Slip. The read side is running and ``P`` lies anywhere else. The read side
+  aligns again at ``P`` and ``STROBE_SLIP`` is set. Slots that started before
+  ``P`` are completed and their outputs are valid; cycles after them and
+  before the new first slot's output have ``smp_valid`` at 0.
+
+When ``FRAME_CYCLES`` edges pass after a frame point with no new one, the read
+side takes a frame point there itself (the flywheel), carries ``smp_sof`` on
+the slot that starts 4 edges later, and sets ``STROBE_MISSING``. A strobe that
+is sampled while the read side may not align (configuration not valid, or the
+reference carrier's write-valid flag 0) is ignored. ``FRAME_CYCLES`` must be
+a multiple of 4.
+
+Resampling
+^^^^^^^^^^
+
+Let ``x_c[n]`` be carrier ``c``'s decompressed sample at read position ``n``
+and ``h[p][t]`` the coefficient of tap ``t`` for phase ``p``. In slot ``m`` the
+read side advances by a step ``s_m`` of 0, 1 or 2 and takes a phase ``p_m``
+from 0 to 63. At alignment ``n_0 = 0`` and ``p_0 = 0``, and ``n_m = n_(m-1) +
+s_m``. Each carrier's window holds ``x_c[n_m - t]`` for ``t`` from 0 to
+``TAPS - 1``; entries from before the alignment are 0. The output for I (and
+likewise Q) is::
+
+    acc = sum over t of h[p_m][t] * x_c[n_m - t]        (exact, signed)
+    y   = saturate16((acc + 512) >> 10)                 (arithmetic shift)
+
+Coefficients are 12-bit two's complement with 10 fraction bits, so 1024 is
+unity. ``s_m`` and ``p_m`` are the same for every carrier in a slot. They come
+from the loop in the design plan (section *Read control*); their exact values
+depend on the crossing of the write pointer, so a testbench should find them
+from the outputs, with ``n_m`` never decreasing and ``n_m + p_m / 64``
+advancing by at most 2 per slot.
+
+Register access
+---------------
+
+Registers are read and written by configuration packets in the
+vendor-specific control words (design plan, section *Configuration
+packets*). Addresses are 16 bits and data 32 bits. Reads of unmapped
+addresses return 0 and writes to them are ignored. Bits not listed read 0.
+
+Link registers
+^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0xCDF001\ *TT*
+     - [31:16] 0xCDF0, [15:8] revision (1 base, 2 final), [7:0] ``TAPS``
+   * - 0x0001
+     - ``LINK_STATUS``
+     - RO
+     - 0
+     - [0] locked, [3:1] lane of K28.5, [15:8] hyperframe number
+   * - 0x0002
+     - ``STICKY``
+     - RW1C
+     - 0
+     - [0] ``LOF_SEEN``, [1] ``MAP_CONFLICT``, [2] ``LOCAL_RESET_SEEN``,
+       [3] ``STROBE_SLIP``, [4] ``STROBE_MISSING``, [5] ``FILL_OVERFLOW``,
+       [6] ``FILL_UNDERFLOW``
+   * - 0x0003
+     - ``CRC_ERRORS``
+     - RW
+     - 0
+     - [15:0] packets with a CRC mismatch, saturating; any write clears
+   * - 0x0004
+     - ``BAD_PACKETS``
+     - RW
+     - 0
+     - [15:0] packets with a good CRC and an unknown type; any write clears
+   * - 0x0005
+     - ``READ_DROPS``
+     - RW
+     - 0
+     - [15:0] read packets dropped at a full FIFO; any write clears
+   * - 0x0006
+     - ``HF_RX_TIME``
+     - RO
+     - 0
+     - ``TIME`` at the edge that sampled the last locked hyperframe's K28.5
+   * - 0x0007
+     - ``HF_TX_TIME``
+     - RO
+     - 0
+     - ``TIME`` at the edge that sampled ``ulk_hf_strobe`` rising
+   * - 0x0008
+     - ``LOCAL_STATUS``
+     - RO
+     - 0
+     - [9:0] reference fill, [16] running, [17] local configuration valid
+   * - 0x0009
+     - ``MAP_SWAP``
+     - RW
+     - 0
+     - write 1 to [0]: swap at the next basic frame; reads [0] 1 while pending
+   * - 0x000A
+     - ``TIME``
+     - RO
+     - 0
+     - free-running count of link cycles since the link reset ended
+   * - 0x0100 + k
+     - ``MAP_SHADOW``
+     - RW
+     - default map
+     - [2:0] carrier, [5:3] index in the container, for sample slot k (0 to 63)
+   * - 0x0140 + k
+     - ``MAP_ACTIVE``
+     - RO
+     - default map
+     - the map in use, same fields
+
+The default map gives slot ``k`` carrier ``k mod 8`` and index ``k div 8``.
+``TIME`` is 0 at the first edge after the link reset is released inside the
+block and counts every edge after it.
+
+Local registers
+^^^^^^^^^^^^^^^
+
+These registers act in the ``loc_clk`` domain. The control unit keeps their
+master copies, and reads return the master copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Reset
+     - Fields
+   * - 0x0200
+     - ``CARRIER_ENABLE``
+     - 0xFF
+     - [7:0] one bit per carrier
+   * - 0x0201
+     - ``REF_CARRIER``
+     - 0
+     - [2:0] carrier whose fill steers the loop
+   * - 0x0202
+     - ``READ_OFFSET``
+     - 0
+     - [15:0] local cycles from frame strobe to frame point
+   * - 0x0203
+     - ``FRAME_CYCLES``
+     - 1228800
+     - [20:0] local cycles in a radio frame, a multiple of 4
+   * - 0x0204
+     - ``LOOP_GAIN``
+     - 0x0000_030C
+     - [3:0] proportional shift ``KP``, [11:8] integral shift ``KI``
+
+Coefficients
+^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x1000 + 2p
+     - ``COEF_LO``
+     - WO
+     - bits [31:0] of phase p's word, held until the matching ``COEF_HI``
+   * - 0x1001 + 2p
+     - ``COEF_HI``
+     - WO
+     - bits [63:32]; writes the 64-bit word into both lanes' memories
+
+Tap ``t`` of a phase is bits ``[12t+11:12t]`` of its word. Reads of these
+addresses return 0. The memories are not reset and keep their contents
+through either reset.
+
+Resets of one domain
+--------------------
+
+Link reset alone
+  The aligner returns to its search, ``ulk_lof`` is 1, the return FIFO
+  empties, ``ulk_rd_valid`` is 0, every link register and master copy takes
+  its reset value and the slot maps return to the default. Every write-valid
+  flag drops, so the read side freezes its loop and holds ``smp_valid`` at 0.
+  When the reset ends the control unit sends every local register again,
+  now with its reset value. The read side aligns again at the first frame
+  point after the link has locked.
+
+Local reset alone
+  The read side stops, ``smp_valid`` is 0 and the loop's state is cleared.
+  The link side carries on. When the local reset ends, the control unit sends
+  every local register again, then a transfer that marks the local
+  configuration valid, and sets ``LOCAL_RESET_SEEN``. A strobe before that
+  transfer is ignored. A coefficient write that had not been acknowledged when
+  the local reset began is sent again when the reset ends, ahead of the
+  registers. The whole transfer ends within 256 link cycles.
+
+No port accepts a transfer while the logic behind it is in reset. An input
+sampled in the first cycle after a reset is released at the port is taken as
+in any other cycle once the internal reset has ended two edges later. A
+configuration transfer waits until the local domain is out of reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - packets in consecutive control words
+     - executed in order, so a read after a write returns the written value
+   * - read packet with four words waiting in the return FIFO
+     - dropped, ``READ_DROPS`` counts it, waiting words and their order are kept
+   * - coefficient write and the lane's read of the same phase in one slot
+     - the read in that slot gets the old word, reads from the next slot get the new one
+   * - write and read of one buffer address in one cycle
+     - the order is free; it only happens with the fill out of range, which
+       sets ``FILL_OVERFLOW`` or ``FILL_UNDERFLOW``
+   * - ``MAP_SWAP`` in the control word of basic frame X
+     - samples of basic frame X use the old map, samples of X + 1 onwards the new one
+   * - two slots completing in one link cycle name the same carrier
+     - the lower slot is written, the other is dropped, ``MAP_CONFLICT`` is set
+   * - frame strobe during local reset or before the configuration is valid
+     - ignored
+   * - configuration write to a local register while an earlier transfer is pending
+     - each local register is sent once more from its master copy, coefficient
+       words go first, and the local value follows within 64 link cycles
+       (256 after a reset of either domain)
+   * - write of ``STICKY`` with a bit set in the same cycle as a new event
+     - the event wins and the bit stays 1
