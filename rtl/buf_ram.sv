@@ -1,0 +1,54 @@
+// Delay buffer memory
+
+module buf_ram (
+  input  logic        a_clk,
+  input  logic        a_men,
+  input  logic [8:0]  a_addr,
+  input  logic [31:0] a_din,
+  input  logic        b_clk,
+  input  logic        b_men,
+  input  logic [8:0]  b_addr,
+  output logic [31:0] b_dout
+);
+
+  logic [31:0] a_dout_unused;
+
+  // Write on port A, read on port B, hold the test pins off
+  RM_IHPSG13_2P_512x32_c2_bm_bist u_ram (
+    .A_CLK       (a_clk),
+    .A_MEN       (a_men),
+    .A_WEN       (a_men),
+    .A_REN       (1'b0),
+    .A_ADDR      (a_addr),
+    .A_DIN       (a_din),
+    .A_DLY       (1'b1),
+    .A_DOUT      (a_dout_unused),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR ({9{1'b0}}),
+    .A_BIST_DIN  ({32{1'b0}}),
+    .A_BIST_BM   ({32{1'b0}}),
+    .B_CLK       (b_clk),
+    .B_MEN       (b_men),
+    .B_WEN       (1'b0),
+    .B_REN       (b_men),
+    .B_ADDR      (b_addr),
+    .B_DIN       ({32{1'b0}}),
+    .B_DLY       (1'b1),
+    .B_DOUT      (b_dout),
+    .B_BM        ({32{1'b1}}),
+    .B_BIST_CLK  (1'b0),
+    .B_BIST_EN   (1'b0),
+    .B_BIST_MEN  (1'b0),
+    .B_BIST_WEN  (1'b0),
+    .B_BIST_REN  (1'b0),
+    .B_BIST_ADDR ({9{1'b0}}),
+    .B_BIST_DIN  ({32{1'b0}}),
+    .B_BIST_BM   ({32{1'b0}})
+  );
+
+endmodule
