@@ -3,7 +3,7 @@
 package cpri_dfr_pkg;
 
   // interpolator taps per lane (3 to 5 accepted)
-  localparam int TAPS = 4;
+  localparam int TAPS = 3;
 
   // carriers, lanes and samples
   localparam int CARRIERS = 8;
