@@ -1,0 +1,113 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by readers who had no part in
+it. Each finding below is a failing case they worked through, the change made
+to the plan, and the test or run that covers it. Bench runs are named by their
+``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - All eight buffers read in the slot's first cycle while each lane serves
+       one carrier per cycle: latency 7 to 10 cycles (base) and 9 to 12
+       (final), against "constant and at most 10".
+     - serious
+     - Buffers ``k`` and ``k + 4`` are read in cycle ``k`` of the slot from the
+       same address.
+     - Every bench run prints ``read_latency_cycles`` and fails on any spread;
+       the goals hold the maximum to 10 and the spread to 0.
+   * - DR-2
+     - A read step of 0 or 1 only: with the link 10 ppm fast a half-full
+       buffer overruns in about 0.8 s.
+     - serious
+     - Step of 0, 1 or 2; a step of 2 reads each buffer again in an idle cycle
+       into a prefetch register.
+     - Bench runs ``ppm_fast`` and ``ppm_slow`` (link clock 1000 ppm fast and
+       slow), checked sample by sample.
+   * - DR-3
+     - SRAM setup figures were hold times: ``ADDR`` and ``DIN`` hold 0.85 and
+       1.03 ns slow, 0.34 and 0.40 ns fast; a register at the pin misses hold
+       on about 580 inputs.
+     - serious
+     - Memory table corrected, channels sized for about 1,100 delay cells,
+       hold repaired at both corners with the macros' own views.
+     - Placed and routed hold at both corners in the sign-off slack check,
+       recorded in runs/.
+   * - DR-4
+     - Byte rotation ahead of the unpacker cost a cycle with K28.5 in lane 3,
+       so the write path took 8 cycles and a repeater stage 9.
+     - minor
+     - No rotation; the K28.5 lane is part of the unpacker's bit offset.
+     - Write-latency test with K28.5 in each of the eight lanes.
+   * - DR-5
+     - At re-lock the write address restarted, several Gray bits changed at
+       once, and the read side replayed stale samples with ``smp_valid`` high.
+     - serious
+     - Write-valid flag crosses beside the pointer; read control freezes,
+       holds ``smp_valid`` low and aligns again at the next frame point.
+     - Bench runs ``lof`` and ``lnk_reset``, with an access in the first cycle
+       after the reset ends.
+   * - DR-6
+     - A disabled reference carrier stopped its pointer and its 9-bit fill
+       wrapped, so the shared phase swept.
+     - serious
+     - Pointers advance with the frame position whatever the enable; pointers
+       and fill are 10 bits.
+     - Bench run ``ref_disable``.
+   * - DR-7
+     - A local reset alone lost the local configuration, and a reset during a
+       coefficient write could move the memory's address in its hold window.
+     - serious
+     - Master copies resent after the local reset, ``smp_valid`` low until
+       then, sticky status bit, synchronous reset on registers at SRAM pins.
+     - Bench run ``loc_reset``, in traffic and during a coefficient load, with
+       an access in the first cycle after the reset ends.
+   * - DR-8
+     - With ``ulk_rd_ready`` low there was no storage for read returns, so
+       reads were lost or the handshake blocked.
+     - serious
+     - Four-entry return FIFO; a read that finds it full is dropped and
+       counted.
+     - Bench run ``packets``: six reads with ready low, order, drop count and
+       stable valid and data.
+   * - DR-9
+     - Stitching by location could end a chain on a synchronizer's first
+       stage; a slot map rewritten in traffic passes through illegal maps.
+     - minor
+     - No chain ends on a first stage; the slot map is double-buffered and
+       swapped at a basic frame boundary.
+     - Bench run ``coef_map``; the crossings check after stitching.
+   * - DR-10
+     - ``TAPS`` was chosen on the synthesized count, but placement adds tie
+       cells, hold cells and clock buffers worth more than one tap.
+     - serious
+     - Tie cells shared; ``TAPS`` set on the placed count.
+     - Synthesis and placement cell counts in runs/.
+   * - DR-11
+     - The local clock's insertion delay could exceed 3.0 ns with the branches
+       left to the tree builder (2.7 to 3.3 ns estimated).
+     - serious
+     - Trunk and branches built by hand with ``sg13g2_buf_16`` about 600 um
+       apart through the gaps.
+     - The insertion and skew script at both corners after the tree and after
+       routing.
+   * - DR-12
+     - The base's utilization reads 52.6% rather than 50% when counted as the
+       sign-off command counts it.
+     - minor
+     - The plan states the definition and the base's expected figure.
+     - The utilization figure of both revisions' floorplans.
+   * - DR-13
+     - The provisional die gave 55.0% for the final revision, not 54%.
+     - minor
+     - Die derived from the 3.70 mm2 core plus margins; 54% is the synthesized
+       figure, the routed one is reported beside it.
+     - The utilization figure of both revisions, synthesized and routed.

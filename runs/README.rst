@@ -1,0 +1,39 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner
+(1.08 V, 125 C) unless a column says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+     - Record
+   * - taps4
+     - placement
+     - 0.54
+     - 0
+     - -0.71 (no tree)
+     - 4 (trial route)
+     - not run
+     - 40,385
+     - 55.7%
+     - :doc:`taps_trial`
+   * - taps3
+     - placement
+     - 0.53
+     - 0
+     - not read
+     - not run
+     - not run
+     - 34,731
+     - 53%
+     - :doc:`taps_trial`
