@@ -28,8 +28,8 @@ to the plan, and the test or run that covers it. Bench runs are named by their
      - A read step of 0 or 1 only: with the link 10 ppm fast a half-full
        buffer overruns in about 0.8 s.
      - serious
-     - Step of 0, 1 or 2; a step of 2 reads each buffer again in an idle cycle
-       into a prefetch register.
+     - Step of 0, 1 or 2; a step of 2 reads each buffer a second time in the
+       cycle before its own, and the window shifts by two.
      - Bench runs ``ppm_fast`` and ``ppm_slow`` (link clock 1000 ppm fast and
        slow), checked sample by sample.
    * - DR-3

@@ -142,9 +142,17 @@ the word has not been transferred, ``ulk_rd_data`` holds its value and
 packets arrived. While ``ulk_rd_valid`` is 0, ``ulk_rd_data`` is 0.
 
 A return FIFO of four words sits behind the port. A read packet that finds the
-FIFO full is dropped and counted in ``READ_DROPS``. The first word of a read
-reaches the port at most 8 link cycles after the last byte of its control word
-was sampled at ``lnk_data``.
+FIFO full is dropped and counted in ``READ_DROPS``. The FIFO is full when it
+holds four words, the one on the port included. A read that finds it so is
+dropped even if the framer takes a word in the same cycle. The first word of a
+read reaches the port at most 8 link cycles after the last byte of its control
+word was sampled at ``lnk_data``.
+
+With the FIFO empty, ``ulk_rd_valid`` rises 3 link cycles after the edge that
+sampled the control word's last byte when K28.5 is in lane 0, and 2 link
+cycles after it with K28.5 in any other lane. The packet is taken from the
+control word's second link cycle in every lane, and only the position of the
+last byte moves.
 
 Sample output
 -------------
@@ -191,6 +199,10 @@ is sampled while the read side may not align (configuration not valid, or the
 reference carrier's write-valid flag 0) is ignored. ``FRAME_CYCLES`` must be
 a multiple of 4.
 
+A strobe that is sampled while the read side counts ``READ_OFFSET`` down
+towards a frame point restarts the count from the new ``S``. The earlier frame
+point is dropped and never taken.
+
 Resampling
 ^^^^^^^^^^
 
@@ -217,8 +229,10 @@ Register access
 
 Registers are read and written by configuration packets in the
 vendor-specific control words (design plan, section *Configuration
-packets*). Addresses are 16 bits and data 32 bits. Reads of unmapped
-addresses return 0 and writes to them are ignored. Bits not listed read 0.
+packets*). A packet is executed only if the aligner is locked in the second
+link cycle of its control word. Addresses are 16 bits and data 32 bits. Reads
+of unmapped addresses return 0 and writes to them are ignored. Bits not listed
+read 0.
 
 Link registers
 ^^^^^^^^^^^^^^
@@ -301,13 +315,26 @@ Link registers
 
 The default map gives slot ``k`` carrier ``k mod 8`` and index ``k div 8``.
 ``TIME`` is 0 at the first edge after the link reset is released inside the
-block and counts every edge after it.
+block and counts every edge after it. A timestamp is the value of ``TIME`` at
+the edge that sampled the event at the port. The K28.5 that moves the aligner
+from ``VERIFY`` to ``LOCKED`` counts as a locked hyperframe's, so
+``HF_RX_TIME`` is first written at that edge.
+
+``LOCAL_RESET_SEEN`` is set only after a local reset, when the first local
+status after it reaches the link side. A link reset, power-up included, never
+sets it, so ``STICKY`` reads 0 after power-up.
+
+A swap requested by ``MAP_SWAP`` waits while the aligner is not locked, and
+``MAP_SWAP`` reads 1 until it is done.
 
 Local registers
 ^^^^^^^^^^^^^^^
 
 These registers act in the ``loc_clk`` domain. The control unit keeps their
-master copies, and reads return the master copy.
+master copies, and reads return the master copy. The five registers cross to
+the local domain together, as one transfer. A write to any of them sends all
+five from their master copies, and the local domain takes the five values in
+the same cycle.
 
 .. list-table::
    :header-rows: 1
@@ -369,7 +396,8 @@ Link reset alone
   its reset value and the slot maps return to the default. Every write-valid
   flag drops, so the read side freezes its loop and holds ``smp_valid`` at 0.
   When the reset ends the control unit sends every local register again,
-  now with its reset value. The read side aligns again at the first frame
+  now with its reset value, and then the transfer that marks the local
+  configuration valid. The read side aligns again at the first frame
   point after the link has locked.
 
 Local reset alone
@@ -398,6 +426,8 @@ Where requests meet
      - executed in order, so a read after a write returns the written value
    * - read packet with four words waiting in the return FIFO
      - dropped, ``READ_DROPS`` counts it, waiting words and their order are kept
+   * - read packet with four words held while the framer takes one in the same cycle
+     - dropped and counted, because the word on the port still counts
    * - coefficient write and the lane's read of the same phase in one slot
      - the read in that slot gets the old word, reads from the next slot get the new one
    * - write and read of one buffer address in one cycle
@@ -405,10 +435,16 @@ Where requests meet
        sets ``FILL_OVERFLOW`` or ``FILL_UNDERFLOW``
    * - ``MAP_SWAP`` in the control word of basic frame X
      - samples of basic frame X use the old map, samples of X + 1 onwards the new one
+   * - ``MAP_SWAP`` write in the cycle in which a pending swap is done
+     - the write wins, the new swap stays pending and ``MAP_SWAP`` reads 1
    * - two slots completing in one link cycle name the same carrier
      - the lower slot is written, the other is dropped, ``MAP_CONFLICT`` is set
    * - frame strobe during local reset or before the configuration is valid
      - ignored
+   * - frame strobe while ``READ_OFFSET`` counts down to a frame point
+     - the count restarts from the new strobe and the earlier frame point is dropped
+   * - writes to two local registers before the first is sent
+     - one transfer carries both new values with the other three master copies
    * - configuration write to a local register while an earlier transfer is pending
      - each local register is sent once more from its master copy, coefficient
        words go first, and the local value follows within 64 link cycles

@@ -55,6 +55,11 @@ whole number of 512-sample buffer turns, so its first sample lands on address
 K28.5 lane included that is cycle ``(L + (177 + 18k) div 8) div 8`` of the
 basic frame. Up to four slots complete in one cycle.
 
+The unpacker works from an active copy of the slot map. A swap request is
+tagged with the basic frame in which it is first seen, and the shadow map is
+copied into the active map at word 2 of a later basic frame, which is the
+first word of its IQ area. The copy only happens while the aligner is locked.
+
 Configuration packets
 ^^^^^^^^^^^^^^^^^^^^^
 
@@ -155,6 +160,10 @@ K28.5 anywhere else is ignored. ``ulk_lof`` is 1 outside ``LOCKED``. The
 counters keep running through ``VERIFY`` and ``LOCKED``; the hyperframe number
 counts 0 to 149 from the first start.
 
+In ``VERIFY`` a K28.5 away from the expected position is ignored. In the
+cycle in which ``VERIFY`` fails no new K28.5 is taken, and the hunt starts in
+the next cycle.
+
 Write pointer and write-valid flag
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -167,6 +176,67 @@ two-flop synchronizers. The write-valid flag is 1 while the aligner is
 locked; it drops at loss of frame and during a link reset. Because the
 counters are set at the entry to ``VERIFY`` and the flag rises a hyperframe
 later, the pointer never jumps while the flag is 1.
+
+Samples are written only while the aligner is locked, so nothing is written
+during ``VERIFY``, but the pointer keeps running. The pointer is computed
+once, from the same stage as the samples, and the top fans it out with the
+flag to all eight write stages. The flag falls at least 2 link cycles before
+the pointer can jump. On the local side both are registered once more after
+the Gray-to-binary conversion.
+
+Write path
+^^^^^^^^^^
+
+A sample takes 7 link cycles from the edge that samples its last byte at
+``lnk_data`` to the write edge of its buffer, in every K28.5 lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - E0
+     - input register, holding the sample's last byte
+   * - E1
+     - two-word window, exponents and the active map
+   * - E2
+     - extraction of up to four slots, by a table on K28.5 lane and word
+   * - E3
+     - map lookup of carrier and index
+   * - E4
+     - decompression
+   * - E5
+     - distribution to the buffers, where the lowest slot wins a conflict
+   * - E6
+     - write-stage registers at the macro pins
+   * - E7
+     - memory write edge
+
+Configuration bridge
+^^^^^^^^^^^^^^^^^^^^
+
+The five local registers cross as one transfer of 56 bits, with one dirty
+bit. Any write to a local register marks it dirty, and the next transfer
+carries all five from the master copies. Coefficient words have a transfer of
+their own, which goes ahead of the registers. One coefficient word can wait
+behind the one in flight.
+
+Each side waits 7 cycles after its own reset ends before its first request.
+The held data registers have no reset. If a link reset arrives during a
+coefficient write, the local side still completes the write but sends no
+acknowledge.
+
+The local side sets its configuration valid on the valid transfer, but only
+if a register transfer has arrived since its last reset. A link reset does
+not clear configuration valid. After a reset of either domain the
+control unit sends every local register and then the valid transfer.
+
+Status returns over the same kind of handshake. Each status transfer carries
+configuration valid, the fill overflow and underflow levels seen since the
+previous transfer, and toggles for slip and missing strobe, which the link
+side compares with the last status it took. The first status after a reset
+of either domain only sets the reference toggles. After a local reset that
+first status also sets ``LOCAL_RESET_SEEN``.
 
 Read control
 ^^^^^^^^^^^^
@@ -194,6 +264,60 @@ Read control freezes the loop and holds ``smp_valid`` at 0 while the
 reference carrier's write-valid flag is 0, and after a local reset until the
 configuration is valid, then aligns at the next frame point.
 
+The loop is spread over the four cycles of a slot. It computes the fill and
+the error in the first, the integral in the second and the increment in the
+third. In the fourth it adds the phase and updates the step and the read
+pointer.
+The reset value of ``LOOP_GAIN`` (``KP`` 12, ``KI`` 3) gives a damping ratio
+of about 0.18. After an alignment the integral rings for about 100,000 local
+cycles while the fill stays within 2 of its target. Near the phase wrap,
+jitter of the fill can make the steps alternate between 0 and 2. This is
+harmless and the outputs stay correct.
+
+A step of 0 still reads each buffer, at the same address, and the windows do
+not shift. For a step of 2 the skipped sample is read in the cycle just
+before the main read (``R - 1``), which is idle for that buffer, and the
+window shifts twice. There is no separate prefetch register. Reads of slots
+that a slip or a freeze cancels still reach the memories, and only their
+valid marks are cancelled.
+
+Interpolator lane
+^^^^^^^^^^^^^^^^^
+
+A sample read at edge ``R`` passes these stages. In the final revision two
+gain stages follow the shift and saturate stage, and the output register is
+loaded at ``R + 10`` (``LATENCY`` 10 in ``loc_core``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - R
+     - buffer read
+   * - R + 1
+     - capture register beside the macro
+   * - R + 2
+     - window shift and operand select
+   * - R + 3
+     - partial products of each 8-bit half of the sample and the 12-bit
+       coefficient
+   * - R + 4
+     - 28-bit products
+   * - R + 5
+     - tap sum in two groups, with the rounding constant 512
+   * - R + 6
+     - final add
+   * - R + 7
+     - shift and saturation to 16 bits
+   * - R + 8
+     - output register
+
+A lane reads its coefficient memory once per slot. The address is presented
+at the slot's first read edge ``R0``, the memory is clocked at ``R0 + 1``, and
+the coefficient register is loaded at ``R0 + 2`` and used up to ``R0 + 5``.
+A coefficient write takes one of the other three cycles of the slot.
+
 Latency
 -------
 
@@ -201,3 +325,417 @@ From the link input register to the buffer write takes at most 8 link cycles,
 with K28.5 in the worst lane (lane 7). From the buffer read to the sample
 output takes 8 local cycles in the base revision and 10 in the final
 revision, the same for every carrier.
+
+Size
+----
+
+``TAPS`` sets most of the size, so it was chosen on the placed cell count,
+which is what the customer counts. Placement adds tie cells and repair
+buffers that synthesis does not report. The whole RTL was synthesized and
+placed with four taps and with three on the same floorplan (runs: taps
+trial). Clock trees and hold repair are in neither count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``TAPS`` 4
+     - ``TAPS`` 3
+   * - synthesized cells, macros included
+     - 35,514
+     - 30,191
+   * - synthesized registers
+     - 7,051
+     - 6,431
+   * - placed cells, macros and fill excluded
+     - 40,385
+     - 34,731
+   * - utilization after placement
+     - 55.7%
+     - 53%
+
+Three taps come nearest the planned 31,500 placed cells, so ``TAPS`` is 3. A
+tap costs about 5,300 synthesized cells, because it also carries a 32-bit
+window register per carrier and its share of the adder tree. The placed
+count is still about 3,200 over the plan, and the clock tree and hold repair
+will add to it. A coefficient word uses ``TAPS`` x 12 = 36 of its 64 bits.
+
+Floorplan
+---------
+
+Outline
+^^^^^^^
+
+The outline is derived from the final revision, because both revisions share
+it. It is fixed at RTL freeze from the final revision's netlist at 54%
+utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - delay buffer macro, 8 placed
+     - 685.49 x 219.77 um, 1.205 mm2 in all
+   * - coefficient memory, 2 placed
+     - 784.48 x 64.36 um, 0.101 mm2 in all
+   * - standard cells of the final revision, estimate
+     - 0.69 mm2
+   * - core at 54%
+     - (0.69 + 1.306) / 0.54 = 3.70 mm2
+   * - die at 3:2 with about 15 um between die and core
+     - 2394 x 1596 um
+   * - core as set, 4925 sites of 0.48 um by 414 rows of 3.78 um
+     - 2364.00 x 1564.92 um (3.699 mm2), from (15.36, 15.12)
+
+Utilization is the standard-cell area plus the macro area over the core
+area, counted on the synthesized netlist after scan replacement, as the
+floorplan command and the sign-off command count it. The macros alone fill
+35.3% of the core. The estimates give 52.6% for the base and 54.0% for the
+final revision. The base measured 53% after placement (runs: taps trial).
+Tree, hold and repair cells will put the routed figure near 57%, and both
+the synthesized and the routed figure are reported.
+
+Bands
+^^^^^
+
+The buffers stand in two columns and four rows. Rows are paired back to back
+with a 30 um gap, so every pin edge faces a channel. The core height less
+four buffer rows and two gaps leaves 625.84 um of channel, which is divided
+170 : 270 : 170 among the south, middle and north channels. The middle
+channel is widest because it serves the pin edges of four buffers. Each row
+is then snapped to the cell rows, and the upper row of each pair to the next
+track, so the gaps come out at 30.13 um. All coordinates below are die
+coordinates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - y (um)
+     - Contents
+   * - south channel
+     - 15.12 to 189.00
+     - pins of buffers 6 and 7, coefficient memory 1 at the core edge under
+       the east column (mirrored, pins up), the local clock trunk
+   * - row 4
+     - 189.00 to 408.77
+     - buffers 6 and 7, R0, pins down
+   * - gap
+     - 408.77 to 438.90
+     - kept free of logic
+   * - row 3
+     - 438.90 to 658.67
+     - buffers 4 and 5, MX, pins up
+   * - middle channel
+     - 658.67 to 937.44
+     - pins of buffers 2 to 5
+   * - row 2
+     - 937.44 to 1157.21
+     - buffers 2 and 3, R0, pins down
+   * - gap
+     - 1157.21 to 1187.34
+     - kept free of logic
+   * - row 1
+     - 1187.34 to 1407.11
+     - buffers 0 and 1, MX, pins up
+   * - north channel
+     - 1407.11 to 1580.04
+     - pins of buffers 0 and 1, coefficient memory 0 at the core edge over
+       the east column (R0, pins down)
+
+The coefficient memories narrow the outer channels to about 109 um under and
+over the east column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip
+     - x (um)
+     - Contents
+   * - west strip
+     - 15.36 to 435.36
+     - link input, aligner, control and timing, unpacker
+   * - west column
+     - 435.36 to 1120.85
+     - buffers 0, 2, 4 and 6
+   * - column gap
+     - 1120.85 to 1151.04
+     - local clock trunk, kept free of logic
+   * - east column
+     - 1151.04 to 1836.53
+     - buffers 1, 3, 5 and 7, coefficient memories
+   * - east strip
+     - 1836.53 to 2379.36
+     - read control, lane 0 (north half), lane 1 (south half), output
+       registers at the middle of the east edge
+
+Each buffer's write stage and capture registers sit along its own pin edge.
+Lane 0 takes buffers 0 to 3 and lane 1 buffers 4 to 7, so each lane's read
+data leaves through the channels beside it.
+
+Every macro has a 10 um halo. Placement blockages cover both back-to-back
+gaps across the two columns and the column gap from row 4 to row 1. The
+channels keep room for about 1,100 hold delay cells, because about 580 macro
+inputs (54 per buffer, 73 per coefficient memory) need one or two each at
+both corners. The memories' ``ADDR`` and ``DIN`` hold times are 0.85 and
+1.03 ns at the slow corner and 0.34 and 0.40 ns at the fast corner.
+
+Read margin
+^^^^^^^^^^^
+
+Read data goes straight from the macro pin into a capture register within
+about 50 um of it. That register's clock must not arrive before the
+macro's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - period
+     - 8.138
+   * - setup uncertainty
+     - -0.25
+   * - clock to ``B_DOUT``, 6.62 with 5% OCV
+     - -6.95
+   * - capture register setup
+     - -0.32
+   * - margin
+     - 0.62
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Enters at
+     - Function
+     - Scan shift
+   * - ``lnk_clk``
+     - SerDes
+     - west edge, north end
+     - 8.138 ns
+     - 40 ns, from the tester
+   * - ``loc_clk``
+     - radio PLL
+     - south edge, west end
+     - 8.138 ns
+     - 40 ns, from the tester
+
+Both clocks have 0.25 ns setup and 50 ps hold uncertainty and 5% OCV. In
+``shift`` the tester drives both clock ports at 25 MHz, so no clock mux
+enters the functional tree.
+
+Trunks
+^^^^^^
+
+The local clock enters far from most of its loads, which sit near the east
+edge. A hand-built trunk of ``sg13g2_buf_16`` runs east along the south
+channel to the column gap and north up the gap to the middle channel. From
+hubs in the column gap, branches run along the three channels to taps near
+the ``B_CLK`` pins and capture registers. A further branch leaves the middle
+channel at the east column's edge for the east strip, where twelve taps (two
+in each of six rows) serve read control and the lanes.
+
+The link clock enters at the north-west corner. Its trunk runs south through
+the west strip to the middle channel, twelve taps serve the west strip, and
+three taps in each channel (under each column and in the column gap) serve
+the write stages and the ``A_CLK`` pins.
+
+Every tap sits at the same depth of trunk buffers below its port, and a tap
+with no sinks is left out. The tree builder then builds only below the taps,
+on the tap nets and on the gated nets behind the clock gates. Its clusters
+hold at most 8 sinks, because the kit's fanout limit of 8 binds the clock
+too, with buffers every 160 um and a skew bound of 0.3 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget, each clock, both corners
+     - ns
+   * - trunk to the farthest local tap, estimate
+     - 2.2
+   * - two leaf levels
+     - 0.8
+   * - insertion delay limit
+     - 3.0
+   * - skew limit, macro clock pins included
+     - 0.6
+
+A tree that left the branches to the tree builder was estimated at 2.7 to
+3.3 ns for ``loc_clk``, which is why the branches are built by hand. The
+project's own script measures insertion and skew at both corners, after the
+tree and after routing.
+
+Crossings
+^^^^^^^^^
+
+Every crossing has ``set_max_delay 8.0 -ignore_clock_latency`` and a hold
+false path, in both directions and in both modes. The clocks are never put
+in asynchronous groups, so the bound is checked. Whole clocks are named,
+because the flat layout keeps no module pins and every crossing takes the
+same bound. The reset ports have the same 8.0 ns bound and a hold false path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+   * - write pointer, 10 bits, per buffer
+     - ``lnk_clk``
+     - ``loc_clk``
+     - Gray code, two-flop synchronizer
+   * - write-valid flag, per buffer
+     - ``lnk_clk``
+     - ``loc_clk``
+     - two-flop synchronizer
+   * - configuration request, with held data
+     - ``lnk_clk``
+     - ``loc_clk``
+     - two-flop synchronizer
+   * - configuration acknowledge
+     - ``loc_clk``
+     - ``lnk_clk``
+     - two-flop synchronizer
+   * - status request, with held data
+     - ``loc_clk``
+     - ``lnk_clk``
+     - two-flop synchronizer
+   * - status acknowledge
+     - ``lnk_clk``
+     - ``loc_clk``
+     - two-flop synchronizer
+
+Resets
+^^^^^^
+
+Each domain has its own two-flop reset synchronizer (``rst_sync``), which
+asserts at once and releases on the second edge of its own clock. While
+``scan_mode`` is 1 it passes the reset port straight through. Registers that
+drive SRAM address and control pins take their reset synchronously, so a
+reset never moves those pins near a clock edge.
+
+Clock gates
+^^^^^^^^^^^
+
+Clock gates are ``sg13g2_slgcp_1`` behind the ``clk_gate`` wrapper, with the
+test pin on ``scan_en``. Synthesis keeps them and infers no others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Gated registers
+   * - control and timing
+     - 73
+     - slot-map shadow entries (64), master copies of the local registers
+       (5), packet capture (3), held ``COEF_LO`` (1)
+   * - configuration bridge
+     - 5
+     - waiting coefficient word, held transfer data, local registers and
+       coefficient word on the local side, status
+   * - delay buffer write stage
+     - 8
+     - write address and data
+   * - interpolator lane
+     - 8
+     - one window per carrier
+   * - unpacker
+     - 1
+     - active slot map
+
+The gates of the write stage and of the active slot map are held open during
+a link reset, so that the registers behind them take their reset. The memory enable register runs on
+the ungated clock, because a gated enable would keep its last 1 and write the
+same word again.
+
+Power
+-----
+
+The grid has no ring, because TopMetal2 belongs to the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width (um)
+     - Pitch (um)
+   * - Metal1
+     - follow-pin rails on every cell row
+     - 0.44
+     - 3.78
+   * - Metal5
+     - horizontal stripes over each macro, crossing its Metal4 supply pins
+     - 3.0
+     - 15.0
+   * - TopMetal1
+     - vertical VDD and VSS stripes over the whole core, offset 20 um, which
+       are the block's supply pins
+     - 4.0
+     - 75.6
+
+The rails are joined straight to TopMetal1 by via stacks. There are no Metal5
+stripes over the channels, because a Metal5 stripe over the rails would cut
+the rails under it off from their vias. The Metal5 pitch of 15 um puts at
+least one stripe on every macro supply pin, the shortest being the 18.9 um
+``VDDARRAY!`` pin of the coefficient memory. Each macro's Metal5 stripes
+join TopMetal1 where they cross it.
+
+Static IR drop is held to 3% of the supply on each of VDD and VSS. The grid
+is fed at the points where the chip's TopMetal2 straps will cross the
+TopMetal1 stripes, and those points are given to the sign-off command as the
+supply sources. A check after the grid is built stops the flow if any shape,
+macro pins included, is cut off from it.
+
+Test
+----
+
+Every flop is a scan flop. The flops are swapped for their scan twins after
+the floorplan, with the scan enable on ``scan_en``, and the chains are
+stitched by location after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Pins
+   * - 0 to 6
+     - ``lnk_clk``
+     - ``scan_in`` and ``scan_out`` on the west edge, south of the link data
+   * - 7 to 15
+     - ``loc_clk``
+     - ``scan_in`` and ``scan_out`` on the south edge, under the west column
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Effect
+   * - ``func``
+     - 0
+     - 0
+     - synchronized resets, every flop on its functional input
+   * - ``shift``
+     - 1
+     - 1
+     - reset ports straight to the flops, every flop on its scan input, clock
+       gates open
+
+Each chain stays inside one domain, and the sixteen chains are split between
+the domains roughly in proportion to their flops. Within a domain the flops
+are ordered along a Hilbert curve over the core and cut into chains of
+nearly equal length, each starting at the end nearer its ``scan_in`` pin.
+A synchronizer's first stage is kept next to the flop it feeds and never
+starts or ends a chain, so the chains add no new load to a first stage. The
+scan ports are timed at 40% of their clock period in both modes.

@@ -1,0 +1,253 @@
+Integration notes
+=================
+
+``cpri_dfr`` is one flat hard block of 2394 x 1596 um in IHP SG13G2. It takes
+the CPRI downlink from the SerDes on its west edge, returns register reads to
+the uplink framer on its north edge and hands time-aligned samples to the
+up-converter on its east edge. The frame strobe, the local clock and the test
+controls enter on the south edge. Functions, registers and the rules of each
+port are in the interface specification. This page covers what you need to
+place the block in the chip, time it and test it.
+
+Ports
+-----
+
+West and east pins are on Metal3, north and south pins on Metal2. Positions
+are die coordinates of the block, and each group is spread evenly over its
+range in the order listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Edge
+     - Position (um, approximate)
+     - Clock
+   * - ``lnk_clk``
+     - west
+     - y 1560
+     -
+   * - ``lnk_rst_n``
+     - west
+     - y 1540
+     - asynchronous
+   * - ``lnk_data[0:63]``, then ``lnk_kflag[0:7]``
+     - west
+     - y 485 to 1424
+     - ``lnk_clk``
+   * - ``scan_in[k]``, ``scan_out[k]`` for k 0 to 6, in pairs
+     - west
+     - y 140 to 406
+     - ``lnk_clk``
+   * - ``ulk_rd_data[0:31]``, ``ulk_rd_valid``, ``ulk_rd_ready``,
+       ``ulk_hf_strobe``, ``ulk_lof``
+     - north
+     - x 55 to 395
+     - ``lnk_clk``
+   * - ``smp_valid``, ``smp_sof``, ``smp_slot``, ``smp_i0``, ``smp_q0``,
+       ``smp_i1``, ``smp_q1``
+     - east
+     - y 598 to 998
+     - ``loc_clk``
+   * - ``loc_clk``
+     - south
+     - x 35
+     -
+   * - ``loc_rst_n``
+     - south
+     - x 55
+     - asynchronous
+   * - ``scan_en``, ``scan_mode``, then ``scan_in[k]``, ``scan_out[k]`` for k 7
+       to 15, in pairs
+     - south
+     - x 535 to 1021
+     - ``loc_clk`` (chains)
+   * - ``frm_strobe``
+     - south
+     - x 2157
+     - ``loc_clk``
+
+Clocks and resets
+-----------------
+
+``lnk_clk`` is the SerDes recovered clock and ``loc_clk`` the radio PLL's
+clock, both 122.88 MHz and asynchronous to each other. Inside the block each
+clock reaches its registers and macro clock pins with an insertion delay of
+at most 3.0 ns and a skew of at most 0.6 ns, at both corners. You balance the
+neighbours' clocks against that insertion delay.
+
+Each reset is active low, asserts asynchronously and is released inside the
+block on the second edge of its own clock. While ``scan_mode`` is 1 the reset
+ports reach the flops directly. Either reset can be applied alone, and the
+other domain carries on. The interface specification (section *Resets of one
+domain*) gives the full rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What you see
+   * - ``lnk_rst_n`` alone
+     - ``ulk_lof`` is 1 and ``ulk_rd_valid`` is 0, link registers and the
+       slot maps return to their reset values, and ``smp_valid`` falls
+       because every write-valid flag drops. Samples return at the first
+       frame point after the link has locked again.
+   * - ``loc_rst_n`` alone
+     - ``smp_valid`` is 0 and the loop is cleared. The link side carries on,
+       sends every local register again when the reset ends and sets
+       ``LOCAL_RESET_SEEN``. Samples return at the next frame point after
+       that.
+
+Timing at the ports
+-------------------
+
+The port delays below are the specification's. They are counted from the
+mean clock arrival at the block's own port registers, so the time left inside
+the block does not depend on its insertion delay. Every input is driven by
+``sg13g2_buf_4`` and every output drives 30 fF. The left-over figure is the
+period less the outside delay and the 0.25 ns setup uncertainty, and it must
+hold the path inside the block with its register setup and 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Outside delay (ns)
+     - Left inside (ns)
+   * - ``lnk_data``, ``lnk_kflag``
+     - west
+     - input 2.9
+     - 4.99
+   * - ``ulk_rd_ready``, ``ulk_hf_strobe``
+     - north
+     - input 3.3
+     - 4.59
+   * - ``ulk_rd_data``, ``ulk_rd_valid``, ``ulk_lof``
+     - north
+     - output 3.7
+     - 4.19
+   * - ``smp_*``
+     - east
+     - output 4.1
+     - 3.79
+   * - ``frm_strobe``
+     - south
+     - input 3.3
+     - 4.59
+   * - ``scan_*``, and every port in ``shift``
+     - any
+     - 40% of the period
+     - 60% of the period less 0.25
+
+Hold is checked with 0 ns of outside delay and 50 ps of uncertainty. The
+reset ports are not budgeted. Their delay into the block is bounded to 8.0 ns
+and their removal is not timed, so you must release each reset long enough
+before traffic for its synchronizer to settle.
+
+Power
+-----
+
+The block has no ring. Its supply pins are the VDD and VSS stripes on
+TopMetal1, 4.0 um wide, running north to south over the whole core with one
+pair every 75.6 um, the first offset 20 um from the core edge. Signals use
+Metal1 to Metal5, so TopMetal2 over the block is free for the chip's
+straps.
+
+You feed the block where your TopMetal2 straps cross its TopMetal1 stripes.
+The block's static IR drop, at most 3% of the supply per rail, is computed
+with the feed at those crossings. It is the block's share only, so the drop
+in your own TopMetal2 and above must come out of the chip's budget on top of
+it.
+
+Scan
+----
+
+Every flop is a scan flop on one of sixteen chains. The chains never cross a
+clock domain, and no chain starts or ends on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Shift clock
+     - Pins
+   * - 0 to 6
+     - ``lnk_clk``
+     - ``scan_in[0:6]``, ``scan_out[0:6]``, west edge
+   * - 7 to 15
+     - ``loc_clk``
+     - ``scan_in[7:15]``, ``scan_out[7:15]``, south edge
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - function
+     - 0
+     - 0
+     - 122.88 MHz
+   * - shift
+     - 1
+     - 1
+     - both at 25 MHz from the tester
+
+In shift, ``scan_en`` also opens every clock gate and ``scan_mode`` passes
+the reset ports straight to the flops. Both must be 0 in function. There is
+no clock mux in the block, so your tester drives ``lnk_clk`` and ``loc_clk``
+at their ports.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of both revisions from the routed
+databases. The base and final revisions have the same outline, pins, macro
+placement and grid, so one floorplan serves both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File under ``build/handoff/base/`` and ``build/handoff/final/``
+   * - layout
+     - ``cpri_dfr.gds``
+   * - abstract
+     - ``cpri_dfr.lef``
+   * - timing model, slow corner (1.08 V, 125 C)
+     - ``cpri_dfr_slow.lib``
+   * - timing model, fast corner (1.32 V, -55 C)
+     - ``cpri_dfr_fast.lib``
+   * - netlist
+     - ``cpri_dfr.v``
+   * - parasitics
+     - ``cpri_dfr.spef``
+   * - constraints, function and shift
+     - ``cpri_dfr_func.sdc``, ``cpri_dfr_shift.sdc``
+
+The ten SRAM macros come from the PDK, and their GDS is merged into the
+block's.
+
+Latency
+-------
+
+The write latency is 7 link cycles in both revisions and in every K28.5 lane.
+It counts from the ``lnk_clk`` edge that samples a sample's last byte at
+``lnk_data`` to the write edge of its delay buffer.
+
+The read latency ``L`` is 8 local cycles in the base revision and 10 in the
+final revision, the same for every carrier. A sample that is read from its
+buffer at edge ``R`` is on the ``smp_*`` ports in the cycle after edge
+``R + L``. Register ``ID`` tells you which revision you have, in bits
+[15:8] (1 base, 2 final). For example, after an alignment at frame point
+``P`` the first samples of the frame, marked by ``smp_sof``, are read at
+``P + 4`` and so appear after edge ``P + 12`` in the base revision and after
+``P + 14`` in the final revision.
+
+Between the two, a sample waits in its delay buffer. That wait is not fixed,
+because it follows the two clocks. You set it with ``READ_OFFSET``, and the
+reference fill in ``LOCAL_STATUS[9:0]`` shows it in samples of 32.55 ns
+(one sample period at 30.72 Msps). The testbench prints the read latency of
+every carrier in each run as ``FIGURE read_latency_cycles``.
