@@ -188,8 +188,8 @@ The read side has three ways of taking a frame point:
   edges after the previous frame point. Nothing changes except that the slot
   that starts at ``P + 4`` carries ``smp_sof``.
 * Slip. The read side is running and ``P`` lies anywhere else. The read side
-  aligns again at ``P`` and ``STROBE_SLIP`` is set. Slots that started before
-  ``P`` are completed and their outputs are valid; cycles after them and
+  aligns again at ``P`` and ``STROBE_SLIP`` is set. Slots that started at or
+  before ``P`` are completed and their outputs are valid; cycles after them and
   before the new first slot's output have ``smp_valid`` at 0.
 
 When ``FRAME_CYCLES`` edges pass after a frame point with no new one, the read
@@ -409,10 +409,12 @@ Local reset alone
   the local reset began is sent again when the reset ends, ahead of the
   registers. The whole transfer ends within 256 link cycles.
 
-No port accepts a transfer while the logic behind it is in reset. An input
-sampled in the first cycle after a reset is released at the port is taken as
-in any other cycle once the internal reset has ended two edges later. A
-configuration transfer waits until the local domain is out of reset.
+No port accepts a transfer while the logic behind it is in reset. The
+internal reset ends two edges after the reset port rises, so inputs sampled
+at those two edges are ignored and inputs are taken from the third edge on.
+A K28.5 in the first cycle after a link reset is therefore not taken, and the
+aligner starts on the next one. A configuration transfer waits until the
+local domain is out of reset.
 
 Where requests meet
 -------------------
