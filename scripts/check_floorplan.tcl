@@ -515,7 +515,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     while {1} {
         set next [lmap item [fed_pins $net] {
             lassign $item kind what
-            expr {$kind eq "port" || [[$what getMTerm] getName] eq "SCD" ? $item : [continue]}
+            expr {($kind eq "port" ? [string match {scan_out*} $what] : [[$what getMTerm] getName] eq "SCD") ? $item : [continue]}
         }]
         if {[llength $next] != 1} {
             set ending [expr {[llength $next] ? "forks to [llength $next] places" : "ends nowhere"}]
