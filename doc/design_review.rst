@@ -95,8 +95,10 @@ to the plan, and the test or run that covers it. Bench runs are named by their
      - The local clock's insertion delay could exceed 3.0 ns with the branches
        left to the tree builder (2.7 to 3.3 ns estimated).
      - serious
-     - Trunk and branches built by hand with ``sg13g2_buf_16`` about 600 um
-       apart through the gaps.
+     - Trunk and branches built by hand with ``sg13g2_buf_16`` were tried and
+       missed both limits, because the tree builder did not balance the taps.
+       The tree builder alone, bounded to 0.3 ns of skew with clusters of
+       eight, gave 2.65 ns at most and is used (runs: clock trunk trial).
      - The insertion and skew script at both corners after the tree and after
        routing.
    * - DR-12
