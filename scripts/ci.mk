@@ -1,0 +1,56 @@
+# Continuous integration
+
+CI_DIR = $(ROOT)/build/ci
+CI_STEP = CI_DIR=$(CI_DIR) $(ROOT)/scripts/ci_step.sh
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
+PLACED_ODB = $(RESULTS)/3_place.odb
+PLACED_DEF = $(FLOW_BUILD)/3_place.def
+
+# Open tools that CI calls beside those of the tool include
+CI_OPEN_TOOLS = signoff openroad yosys verilator python3 make awk sha256sum realpath
+
+.PHONY: ci check-tools ci-flow ci-equivalence
+
+# Run every step, then fail if any step failed
+ci:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/steps.tsv
+	-@$(CI_STEP) tools $(MAKE) --no-print-directory check-tools
+	-@$(CI_STEP) function signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
+	-@$(CI_STEP) flow $(MAKE) --no-print-directory ci-flow
+	-@$(CI_STEP) equivalence $(MAKE) --no-print-directory ci-equivalence
+	-@$(CI_STEP) early signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/early
+	-@$(CI_STEP) floorplan env FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) scripts/check_floorplan.sh $(PLACED_DEF)
+	-@$(CI_STEP) latency $(MAKE) --no-print-directory -C tests/write_latency
+	@echo "==== summary"
+	@awk -F '\t' '{ printf "%-12s %-5s %5d s\n", $$1, $$2, $$3; total += $$3 } $$2 != "PASS" { failed++ } \
+	  END { printf "%-12s %-5s %5d s\n", "total", "", total; exit failed > 0 }' $(CI_DIR)/steps.tsv
+
+check-tools:
+	@missing=0; \
+	for tool in $(TOOL_COMMANDS) $(CI_OPEN_TOOLS); do \
+	  if command -v $$tool > /dev/null; then echo "found $$tool"; else echo "missing $$tool"; missing=1; fi; \
+	done; \
+	exit $$missing
+
+# Check the placed design in each mode and with the layout constraints
+# The layout constraints cut scan_en from its port, so every scan enable pin is
+# untimed there by design. Unconstrained endpoints are judged in the two modes.
+PLACE_CHECK = mkdir -p $(CI_DIR)/place/$(2) && \
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) ODB=$(PLACED_ODB) SDC=$(1) \
+	FUNC_SDC=$(ROOT)/$(SDC_FILE) REPORT_DIR=$(CI_DIR)/place/$(2) PDN_CHECK=flow/pdn_check.tcl ENDPOINTS=$(3) \
+	$(PNR_RUN) scripts/check_placed.tcl
+
+ci-flow: place
+	$(call PLACE_CHECK,constraints/$(DESIGN_NAME)_func.sdc,func,1)
+	$(call PLACE_CHECK,constraints/$(DESIGN_NAME)_shift.sdc,shift,1)
+	$(call PLACE_CHECK,$(FLOW_SDC_FILE),layout,0)
+
+# Prove the placed netlist equal to the RTL
+EQUIVALENCE_DIR = $(CI_DIR)/equivalence
+
+ci-equivalence: place
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/in
+	ODB=$(PLACED_ODB) NETLIST=$(EQUIVALENCE_DIR)/in/placed.v $(PNR_RUN) scripts/write_placed_netlist.tcl
+	$(call EQ_CHECK,$(EQUIVALENCE_DIR))
