@@ -1,0 +1,34 @@
+include = "signoff/cpri_dfr_final.limits.toml"
+design = "designs/cpri_dfr_final.json"
+
+[files]
+synth = "build/final/synth/cpri_dfr.v"
+def = "build/final/flow/6_final.def"
+gds = "build/final/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cpri_dfr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cpri_dfr_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
+
+# Macro placement and the Metal5 and TopMetal1 supply shapes are compared by
+# scripts/compare_revisions.tcl on the same two layouts.
+[frozen]
+start = "build/flow/6_final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the final revision is placed and routed in the base's floorplan, so its outline and pins stay as they are"
