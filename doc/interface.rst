@@ -363,6 +363,15 @@ the same cycle.
      - ``LOOP_GAIN``
      - 0x0000_030C
      - [3:0] proportional shift ``KP``, [11:8] integral shift ``KI``
+   * - 0x0210 + c
+     - ``GAIN``
+     - 0x40
+     - [7:0] gain of carrier c (0 to 7), two integer and six fraction bits;
+       final revision only, the base reads 0 here
+
+In the final revision each carrier's sample is multiplied by its gain ``g``,
+rounded half to even and saturated, ``y' = saturate16(round_half_even(y g /
+64))``, so 0x40 passes the sample unchanged.
 
 Coefficients
 ^^^^^^^^^^^^

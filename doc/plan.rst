@@ -390,11 +390,42 @@ utilization.
 
 Utilization is the standard-cell area plus the macro area over the core
 area, counted on the synthesized netlist after scan replacement, as the
-floorplan command and the sign-off command count it. The macros alone fill
-35.3% of the core. The estimates give 52.6% for the base and 54.0% for the
-final revision. The base measured 53% after placement (runs: taps trial).
-Tree, hold and repair cells will put the routed figure near 57%, and both
-the synthesized and the routed figure are reported.
+floorplan command and the sign-off command count it. Scan replacement swaps
+each flop for its scan twin (48.99 to 63.50 um2), which adds about 93,000
+um2 to the base and 98,000 um2 to the final revision. The macros alone fill
+35.3% of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Final
+   * - cells, macros included
+     - 30,191
+     - 33,057
+   * - standard-cell area as synthesized (um2)
+     - 543,177
+     - 585,237
+   * - standard-cell area after scan replacement (um2)
+     - 636,524
+     - 683,780
+   * - total counted by the floorplan (um2)
+     - 1,942,704
+     - 1,989,960
+   * - utilization of the 3.699 mm2 core
+     - 52.5%
+     - 53.8%
+
+At exactly 54% the final revision needs 1,989,960 / 0.54 = 3,685,111 um2 of
+core. At 3:2 with 15 um margins, (1.5 H - 30)(H - 30) = 3,685,111 gives a
+die of 2388.6 x 1592.4 um, which rounds to whole sites and rows as 2391 x
+1594 um. The flow keeps the 2394 x 1596 um die, 3 um wider and 2 um taller,
+on which the final revision reads 53.8% (54% to the nearest point) and the
+base 52.5%. The wider die leaves 625.84 um of channel height instead of 622,
+which the middle channel needs for its hold delay cells. Tree, hold and
+repair cells put the routed figure higher, and the sign-off report gives
+it.
 
 Bands
 ^^^^^
