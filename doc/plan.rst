@@ -422,8 +422,8 @@ core. At 3:2 with 15 um margins, (1.5 H - 30)(H - 30) = 3,685,111 gives a
 die of 2388.6 x 1592.4 um, which rounds to whole sites and rows as 2391 x
 1594 um. The flow keeps the 2394 x 1596 um die, 3 um wider and 2 um taller,
 on which the final revision reads 53.8% (54% to the nearest point) and the
-base 52.5%. The wider die leaves 625.84 um of channel height instead of 622,
-which the middle channel needs for its hold delay cells. Tree, hold and
+base 52.5%. The exact outline would move every band by less than 4 um, so
+the layouts already made on 2394 x 1596 um were kept. Tree, hold and
 repair cells put the routed figure higher, and the sign-off report gives
 it.
 
