@@ -67,7 +67,8 @@
       "+test=ref_disable",
       "+test=registers",
       "+test=map_swap",
-      "+test=strobe"
+      "+test=strobe",
+      "+test=offset"
     ]
   },
   "spec": "doc/plan.rst",

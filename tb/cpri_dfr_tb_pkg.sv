@@ -421,13 +421,15 @@ package cpri_dfr_tb_pkg;
     // Frame strobe
 
     bit strobe_on = 0;
-    bit strobe_skip = 0;
+    int strobe_skip = 0;
     longint strobe_next = NEVER;
     longint strobe_extra = NEVER;
     longint strobe_grid = 0;
     longint strobes[$];
     int read_offset_cfg = 100;
     int frame_cycles_cfg = 2048;
+    int offset_choice = -1;
+    int frame_choice = 2048;
 
     function void local_drive();
       longint sample_edge;
@@ -435,8 +437,8 @@ package cpri_dfr_tb_pkg;
       sample_edge = loc_edges + 1;
       strobe = 0;
       if (strobe_on && sample_edge == strobe_next) begin
-        if (strobe_skip)
-          strobe_skip = 0;
+        if (strobe_skip > 0)
+          strobe_skip--;
         else
           strobe = 1;
         strobe_next = strobe_next + frame_cycles_cfg;
@@ -474,6 +476,8 @@ package cpri_dfr_tb_pkg;
     longint stop_from = 0;
     longint stop_until = 0;
     int alignments = 0;
+    bit loop_fresh = 1;
+    int fresh_epoch = -1;
     int slips_seen = 0;
     int missing_seen = 0;
 
@@ -716,6 +720,25 @@ package cpri_dfr_tb_pkg;
       end
       if (!first && tracks.size() == 1 && next.size() == 1)
         steps[next[0].n - tracks[0].n]++;
+
+      // Check the phase in the first slots after an alignment with a cleared loop. The integral is 0
+      // after a local reset and the error starts at 0, so with the fill within 2 of its target the
+      // phase moves by less than a quarter step in eight slots.
+      if (!first && slot_epoch == fresh_epoch && slot_epoch == epoch) begin
+        longint slot_number;
+        bit near;
+        slot_number = (slot_read_edge - origin - 4) / 4;
+        near = 0;
+        foreach (next[i]) begin
+          longint deviation;
+          deviation = 64 * next[i].n + next[i].p - 64 * slot_number;
+          if (deviation >= -1 && deviation <= 1)
+            near = 1;
+        end
+        if (slot_number <= 8 && !near)
+          fail($sformatf("slot %0d after an alignment with a cleared loop is at n %0d, phase %0d", slot_number,
+                         next[0].n, next[0].p));
+      end
       if (next.size() > 1)
         ambiguous_slots++;
       while (next.size() > 8)
@@ -865,6 +888,8 @@ package cpri_dfr_tb_pkg;
       sof_edge = origin + 4;
       old_end = -1;
       epoch++;
+      fresh_epoch = loop_fresh ? epoch : -1;
+      loop_fresh = 0;
       strobe_index = index + 1;
       running = 1;
       align_from = NEVER;
@@ -924,6 +949,7 @@ package cpri_dfr_tb_pkg;
           fail("smp_valid is 1 during the local reset");
         if (running)
           stop_read_side("local reset");
+        loop_fresh = 1;
         ignore_valid = 0;
         return;
       end
@@ -1221,7 +1247,9 @@ package cpri_dfr_tb_pkg;
       bit [31:0] data;
       k28_lane = lane;
       read_offset_cfg = 64 + random_below(128);
-      frame_cycles_cfg = 2048;
+      if (offset_choice >= 0)
+        read_offset_cfg = offset_choice;
+      frame_cycles_cfg = frame_choice;
       reset_both();
       lnk_cycles(8);
       stream_request = 1;
@@ -1249,7 +1277,7 @@ package cpri_dfr_tb_pkg;
 
       // align
       start_strobes();
-      wait_running(4096);
+      wait_running(4096 + read_offset_cfg);
     endtask
 
     task run_local(int cycles);
@@ -1278,6 +1306,19 @@ package cpri_dfr_tb_pkg;
       if (data != 32'(k28_edge - time_origin))
         fail($sformatf("HF_RX_TIME %0d, expected %0d (K28.5 at link edge %0d, TIME 0 at edge %0d)", data,
                        k28_edge - time_origin, k28_edge, time_origin));
+    endtask
+
+    // Read every slot map entry, which the model knows
+    task check_maps(string when);
+      bit [31:0] data;
+      int earlier_errors;
+      earlier_errors = errors;
+      for (int k = 0; k < SLOTS; k++) begin
+        reg_read(16'(REG_MAP_SHADOW + k), data);
+        reg_read(16'(REG_MAP_ACTIVE + k), data);
+      end
+      if (errors == earlier_errors)
+        note($sformatf("all MAP_SHADOW and MAP_ACTIVE entries read as expected %s", when));
     endtask
 
     task final_counters();
@@ -1316,11 +1357,35 @@ package cpri_dfr_tb_pkg;
       $display("FIGURE samples_per_kcycle %0d", (2000 * count_valid + count_cycles / 2) / count_cycles);
     endtask
 
+    // Write two coefficient words while the local domain is in reset, so that the second waits
+    task coefficients_in_reset();
+      int id;
+      int phase;
+      bit [63:0] word;
+      phase = random_below(PHASES);
+      note($sformatf("writing phases %0d and %0d during a local reset", phase, (phase + 17) % PHASES));
+      for (int i = 0; i < 2; i++) begin
+        word = random_coef_word();
+        reg_write(16'(REG_COEF + 2 * ((phase + 17 * i) % PHASES)), word[31:0]);
+        id = send_packet(PKT_WRITE, 16'(REG_COEF + 2 * ((phase + 17 * i) % PHASES) + 1), word[63:32], 0);
+      end
+      pulse_local_reset(16, 1, id);
+      wait_running(3 * frame_cycles_cfg);
+    endtask
+
     task run_link_rate(bit fast);
       bring_up(fast ? 7 : 0, 0);
       for (int i = 0; i < 5; i++) begin
         run_local(8000);
         check_local_status();
+
+        // Load new coefficients while the phase sweeps, so that every phase is checked
+        if (i == 0 && fast) begin
+          note("loading new coefficients in traffic");
+          load_coefficients(random_below(PHASES));
+        end
+        if (i == 0 && !fast)
+          coefficients_in_reset();
       end
       note($sformatf("steps 0/1/2: %0d/%0d/%0d, phases used %0d, fill deviation %0d",
                      steps[0], steps[1], steps[2], $countones(phases_used), fill_deviation));
@@ -1328,7 +1393,7 @@ package cpri_dfr_tb_pkg;
         fail($sformatf("only %0d steps of 2 with the link clock fast", steps[2]));
       if (!fast && steps[0] < 3)
         fail($sformatf("only %0d steps of 0 with the link clock slow", steps[0]));
-      expect_sticky(0);
+      expect_sticky(fast ? 7'h00 : 7'h04);
       final_counters();
     endtask
 
@@ -1380,6 +1445,17 @@ package cpri_dfr_tb_pkg;
       bring_up(1, 0);
       run_local(1500);
 
+      // swap in a permuted map, then leave a different shadow map behind
+      for (int k = 0; k < SLOTS; k++)
+        reg_write(16'(REG_MAP_SHADOW + k), 32'({3'((5 * (k / 8) + 2) % 8), 3'((3 * k + 5) % 8)}));
+      reg_write(REG_MAP_SWAP, 1);
+      wait_queue_empty();
+      lnk_cycles(2 * BF_CYCLES);
+      for (int k = 0; k < SLOTS; k++)
+        reg_write(16'(REG_MAP_SHADOW + k), 32'(63 - k));
+      expect_read(REG_MAP_ACTIVE + 50, 32'({3'((5 * 6 + 2) % 8), 3'((3 * 50 + 5) % 8)}), '1, "MAP_ACTIVE 50 after the swap");
+      run_local(1000);
+
       // leave counts, a shadow entry and a waiting read behind
       void'(send_packet(PKT_WRITE, REG_MAP_SHADOW + 3, 32'h2A, 1));
       reg_write(REG_MAP_SHADOW + 3, 32'h2A);
@@ -1426,6 +1502,7 @@ package cpri_dfr_tb_pkg;
       expect_read(REG_MAP_SHADOW + 3, 3, '1, "MAP_SHADOW 3 after link reset");
       expect_read(REG_READ_OFFSET, 0, '1, "READ_OFFSET after link reset");
       expect_read(REG_FRAME_CYCLES, FRAME_CYCLES_RESET, '1, "FRAME_CYCLES after link reset");
+      check_maps("after the link reset");
       expect_sticky(0);
       check_link_status((hyperframe + 1) * HF_FRAMES);
       check_rx_time();
@@ -1518,6 +1595,7 @@ package cpri_dfr_tb_pkg;
       longint strobe_edge;
       int first_word;
       bring_up(4, 0);
+      check_maps("after power-up");
 
       // order, masks, read-only and unmapped addresses
       reg_write(REG_MAP_SHADOW + 20, 32'hFFFF_FFC5);
@@ -1530,6 +1608,13 @@ package cpri_dfr_tb_pkg;
       expect_read(16'h2000, 0, '1, "unmapped 2000");
       expect_read(16'h1001, 0, '1, "COEF_HI 0");
       expect_read(REG_MAP_SWAP, 0, '1, "MAP_SWAP");
+
+      // Write addresses outside the shadow map whose low bits name entry 50
+      reg_write(16'h0032, 32'h3F);
+      reg_write(16'h2032, 32'h3F);
+      reg_write(16'h0172, 32'h3F);
+      expect_read(REG_MAP_SHADOW + 50, 50, '1, "MAP_SHADOW 50 after writes elsewhere");
+      expect_read(REG_MAP_ACTIVE + 50, 50, '1, "MAP_ACTIVE 50 after writes elsewhere");
 
       // a CRC error, malformed packets and an empty one
       void'(send_packet(PKT_WRITE, REG_MAP_SHADOW + 21, 32'h11, 1));
@@ -1561,6 +1646,21 @@ package cpri_dfr_tb_pkg;
       reg_read(REG_HF_TX_TIME, data);
       if (data != 32'(strobe_edge - time_origin))
         fail($sformatf("HF_TX_TIME %0d, expected %0d", data, strobe_edge - time_origin));
+
+      // hold the strobe for five cycles, which is timestamped at its rising edge only
+      @(negedge vif.lnk_clk);
+      #1;
+      vif.ulk_hf_strobe = 1;
+      strobe_edge = lnk_edges + 1;
+      repeat (5)
+        @(negedge vif.lnk_clk);
+      #1;
+      vif.ulk_hf_strobe = 0;
+      lnk_cycles(4);
+      reg_read(REG_HF_TX_TIME, data);
+      if (data != 32'(strobe_edge - time_origin))
+        fail($sformatf("HF_TX_TIME %0d after a long strobe, expected its rising edge at %0d", data,
+                       strobe_edge - time_origin));
       reg_read(REG_TIME, data);
       if (longint'(data) < packets[last_read].lnk_edge - time_origin ||
           longint'(data) > packets[last_read].lnk_edge - time_origin + 8)
@@ -1711,6 +1811,32 @@ package cpri_dfr_tb_pkg;
       final_counters();
     endtask
 
+    task run_offset();
+
+      // Align with an even READ_OFFSET above 4096, in frames longer than the offset
+      offset_choice = 16'h1136;
+      frame_choice = 6144;
+      bring_up(2, 0);
+      run_local(3 * frame_cycles_cfg);
+      check_local_status();
+      expect_sticky(0);
+
+      // Let the flywheel run alone for longer than the 16-bit offset range, which 6144 does not divide
+      note("leaving out eleven frame strobes");
+      strobe_skip = 11;
+      while (strobe_skip > 0)
+        loc_cycles(1000);
+      wait_local_edge(strobe_next + read_offset_cfg + 300);
+      expect_sticky(7'h10);
+      if (missing_seen != 11)
+        fail($sformatf("%0d flywheel frame points in the model, expected 11", missing_seen));
+      reg_write(REG_STICKY, 32'h7F);
+      run_local(frame_cycles_cfg + 1000);
+      check_local_status();
+      expect_sticky(0);
+      final_counters();
+    endtask
+
     // Start and finish
 
     function void finish_run();
@@ -1829,6 +1955,7 @@ package cpri_dfr_tb_pkg;
         "registers": run_registers();
         "map_swap": run_map_swap();
         "strobe": run_strobe();
+        "offset": run_offset();
         default: fail($sformatf("unknown run %s", test_name));
       endcase
       finish_run();
