@@ -236,10 +236,10 @@
  
        // choose the link clock
        lnk_period_ns = period_ns * 1.000003;
-@@ -1829,6 +1910,7 @@
-         "registers": run_registers();
+@@ -1830,6 +1911,7 @@
          "map_swap": run_map_swap();
          "strobe": run_strobe();
+         "offset": run_offset();
 +        "gain": run_gain();
          default: fail($sformatf("unknown run %s", test_name));
        endcase
