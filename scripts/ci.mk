@@ -16,7 +16,7 @@ ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/steps.tsv
 	-@$(CI_STEP) tools $(MAKE) --no-print-directory check-tools
-	-@$(CI_STEP) function signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
+	-@$(CI_STEP) function signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(CI_DIR)/function
 	-@$(CI_STEP) flow $(MAKE) --no-print-directory ci-flow
 	-@$(CI_STEP) equivalence $(MAKE) --no-print-directory ci-equivalence
 	-@$(CI_STEP) early signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/early
