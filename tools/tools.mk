@@ -8,8 +8,9 @@ EQCHECK ?= eqcheck
 # Netlist from the RTL list (SYNTH_DIR, RTL_FILES, SDC_FILE in the environment)
 SYNTH_RUN = $(SYNTH) $(ROOT)/tools/synth.tcl
 
-# Layout tool as the stock make flow runs it
-PNR_FLOW_ARGS = OPENROAD_EXE=$(PNR)
+# Layout tool as the stock make flow runs it, with the flag of its tree
+# builder's skew bound
+PNR_FLOW_ARGS = OPENROAD_EXE=$(PNR) CTS_SKEW_FLAG=-max_skew
 
 # Layout tool on a script of the project's own
 PNR_RUN = $(PNR) -no_splash -exit
