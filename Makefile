@@ -13,6 +13,7 @@ FLOW_BUILD := $(abspath $(BUILD))
 
 RTL_FILES ?= rtl/cpri_dfr_pkg.sv $(filter-out rtl/cpri_dfr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILE ?= constraints/cpri_dfr_func.sdc
+FLOW_SDC_FILE ?= constraints/cpri_dfr_flow.sdc
 
 NETLIST = $(FLOW_BUILD)/synth/$(DESIGN_NAME).v
 RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/$(DESIGN_NAME)/base
@@ -26,9 +27,9 @@ DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
 	PROJECT_ROOT=$(ROOT) WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES) \
-	NETLIST=$(NETLIST) FLOW_SDC=$(abspath $(SDC_FILE)) $(PNR_FLOW_ARGS)
+	NETLIST=$(NETLIST) FLOW_SDC=$(abspath $(FLOW_SDC_FILE)) $(PNR_FLOW_ARGS)
 
-.PHONY: all synth floorplan place image clean-flow FORCE
+.PHONY: all synth floorplan place cts grt route final image clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -58,7 +59,7 @@ $(NETLIST): $(FLOW_BUILD)/synth.sha256
 synth: $(NETLIST)
 
 # Floorplan, scan swap, macros, pins and grid
-FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth.sha256 $(NETLIST) $(SDC_FILE) flow/config.mk flow/tracks.tcl \
+FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth.sha256 $(NETLIST) $(SDC_FILE) $(FLOW_SDC_FILE) flow/config.mk flow/tracks.tcl \
 	flow/fastroute.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl flow/pdn_check.tcl tools/tools.mk
 
 $(FLOW_BUILD)/floorplan.sha256: $(NETLIST) FORCE
@@ -68,7 +69,7 @@ $(FLOW_BUILD)/2_floorplan.def: $(FLOW_BUILD)/floorplan.sha256 $(NETLIST)
 	@echo "floorplan of $(DESIGN_NAME)"
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
-	cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc
+	cp $(FLOW_SDC_FILE) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 	$(ORFS) do-floorplan
 	ODB=$(RESULTS)/2_floorplan.odb DEF=$@ $(PNR_RUN) flow/write_def.tcl
@@ -76,7 +77,7 @@ $(FLOW_BUILD)/2_floorplan.def: $(FLOW_BUILD)/floorplan.sha256 $(NETLIST)
 floorplan: $(FLOW_BUILD)/2_floorplan.def
 
 # Global and detailed placement with repair
-PLACE_INPUTS = $(FLOW_BUILD)/floorplan.sha256 flow/config.mk flow/tie_share.tcl tools/tools.mk
+PLACE_INPUTS = $(FLOW_BUILD)/floorplan.sha256 flow/config.mk flow/tie_share.tcl flow/scan_stitch.tcl tools/tools.mk
 
 $(FLOW_BUILD)/place.sha256: $(FLOW_BUILD)/2_floorplan.def FORCE
 	$(call input_hash,$@,$(PLACE_INPUTS),place)
@@ -88,12 +89,72 @@ $(FLOW_BUILD)/3_place.def: $(FLOW_BUILD)/place.sha256 $(FLOW_BUILD)/2_floorplan.
 
 place: $(FLOW_BUILD)/3_place.def
 
-# Picture of the placed layout, drawn by OpenROAD from the DEF
+# Clock tree, then repair with the constraints read again
+CTS_INPUTS = $(FLOW_BUILD)/place.sha256 $(SDC_FILE) $(FLOW_SDC_FILE) flow/config.mk flow/cts_repair.tcl tools/tools.mk
+
+$(FLOW_BUILD)/cts.sha256: $(FLOW_BUILD)/3_place.def FORCE
+	$(call input_hash,$@,$(CTS_INPUTS),cts)
+
+$(FLOW_BUILD)/4_cts.def: $(FLOW_BUILD)/cts.sha256 $(FLOW_BUILD)/3_place.def
+	@echo "clock tree of $(DESIGN_NAME)"
+	$(ORFS) do-cts
+	ODB=$(RESULTS)/4_cts.odb DEF=$@ $(PNR_RUN) flow/write_def.tcl
+
+cts: $(FLOW_BUILD)/4_cts.def
+
+# Global route, repair and antennas
+GRT_INPUTS = $(FLOW_BUILD)/cts.sha256 flow/config.mk flow/fastroute.tcl flow/grt_antenna.tcl tools/tools.mk
+
+$(FLOW_BUILD)/grt.sha256: $(FLOW_BUILD)/4_cts.def FORCE
+	$(call input_hash,$@,$(GRT_INPUTS),grt)
+
+$(FLOW_BUILD)/5_1_grt.def: $(FLOW_BUILD)/grt.sha256 $(FLOW_BUILD)/4_cts.def
+	@echo "global route of $(DESIGN_NAME)"
+	$(ORFS) do-grt
+	ODB=$(RESULTS)/5_1_grt.odb DEF=$@ $(PNR_RUN) flow/write_def.tcl
+
+grt: $(FLOW_BUILD)/5_1_grt.def
+
+# Detailed route
+ROUTE_INPUTS = $(FLOW_BUILD)/grt.sha256 flow/config.mk tools/route_repair.tcl tools/tools.mk
+
+$(FLOW_BUILD)/route.sha256: $(FLOW_BUILD)/5_1_grt.def FORCE
+	$(call input_hash,$@,$(ROUTE_INPUTS),route)
+
+$(FLOW_BUILD)/5_2_route.def: $(FLOW_BUILD)/route.sha256 $(FLOW_BUILD)/5_1_grt.def
+	@echo "detailed route of $(DESIGN_NAME)"
+	$(ORFS) do-5_2_route
+	ODB=$(RESULTS)/5_2_route.odb DEF=$@ $(PNR_RUN) flow/write_def.tcl
+
+route: $(FLOW_BUILD)/5_2_route.def
+
+# Fill cells, final report and DEF, merged GDS
+FINAL_INPUTS = $(FLOW_BUILD)/route.sha256 flow/config.mk tools/tools.mk
+
+$(FLOW_BUILD)/final.sha256: $(FLOW_BUILD)/5_2_route.def FORCE
+	$(call input_hash,$@,$(FINAL_INPUTS),final)
+
+$(FLOW_BUILD)/6_final.def: $(FLOW_BUILD)/final.sha256 $(FLOW_BUILD)/5_2_route.def
+	@echo "fill, final report and GDS of $(DESIGN_NAME)"
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+	$(ORFS) do-gds
+	cp $(RESULTS)/6_final.gds $(FLOW_BUILD)/6_final.gds
+	cp $(RESULTS)/6_final.def $@
+
+final: $(FLOW_BUILD)/6_final.def
+
+# Pictures drawn by OpenROAD from the DEF
 $(FLOW_BUILD)/3_place.png: $(FLOW_BUILD)/3_place.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) DEF=$< IMAGE=$@ \
 	openroad -no_splash -exit flow/image.tcl
 
-image: $(FLOW_BUILD)/3_place.png
+$(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/6_final.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) DEF=$< IMAGE=$@ IMAGE_WIDTH=1000 \
+	openroad -no_splash -exit flow/image.tcl
+
+image: $(FLOW_BUILD)/3_place.png $(if $(wildcard $(FLOW_BUILD)/6_final.def),$(FLOW_BUILD)/6_final.png)
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+include $(ROOT)/scripts/ci.mk
+include $(ROOT)/eco/final/final.mk

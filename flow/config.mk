@@ -46,7 +46,8 @@ export MACRO_PLACE_HALO = 10 10
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
 
-# Placement
+# Placement, with the scan chains stitched by location after the first global placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/tie_share.tcl
 export PLACE_DENSITY = 0.62
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -56,5 +57,35 @@ export GPL_TIMING_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0
 
+# Clock tree
+# The flags repeat the cluster size and buffer distance, because CTS_ARGS
+# replaces the flow's own. Liberty's fanout limit of 8 binds the leaves too.
+# The skew bound's flag comes from the tool include, because it is the tree
+# builder's own.
+export CTS_MAX_SKEW = 0.3
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 600 \
+                  $(CTS_SKEW_FLAG) $(CTS_MAX_SKEW) -root_buf sg13g2_buf_16 -repair_clock_nets
+
+# Repair after the tree
+# The flow skips its own repair, so that the hook can read the constraints
+# again with the tree built. SDC_FILE is unset in that stage.
+export SKIP_CTS_REPAIR_TIMING = 1
+export TIMING_SDC = $(FLOW_SDC)
+export FUNC_SDC = $(PROJECT_ROOT)/constraints/cpri_dfr_func.sdc
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+
+# Global route and antennas
+# The hook repairs antennas with a margin in place of the flow's own pass.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_antenna.tcl
+
+# Detailed route, then repair on extracted parasitics
+# The repair hook calls the router's own command, so it stands with the tools.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_repair.tcl
+export ROUTED_HOLD_MARGIN = 0.05
+export ROUTE_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
 # Finishing
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Plain fill only, because decap cells break M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -15,5 +15,9 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-save_image -width 1800 $::env(IMAGE)
+set width 1800
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width $::env(IMAGE)
 puts "wrote $::env(IMAGE)"

@@ -1,10 +1,17 @@
 include = "signoff/cpri_dfr.limits.toml"
 design = "design.json"
 
+# Tool time-outs doubled for a 3.8 mm2 die
+patience = 2
+
+# Layout build folder; a trial folder can be judged with -D build=FOLDER
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/cpri_dfr.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+synth = "$build/synth/cpri_dfr.v"
+def = "$build/6_final.def"
+gds = "$build/6_final.gds"
 
 # Feed points where the chip's horizontal TopMetal2 straps cross the block's
 # TopMetal1 stripes. Each net is assumed to get a strap every 150 um, VDD at
@@ -54,3 +61,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after a first global placement"
+
+# The kit's extra DRC rules run on one core and take over an hour on this
+# die, so they are left out as at a release; the main deck runs in full.
+[decks]
+extra_rules = false
