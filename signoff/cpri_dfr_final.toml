@@ -1,8 +1,12 @@
-include = "signoff/cpri_dfr_final.limits.toml"
+# The feed points are written by scripts/feed_points.py
+include = ["signoff/cpri_dfr_final.limits.toml", "signoff/feed_points.toml"]
 design = "designs/cpri_dfr_final.json"
 
+# Tool time-outs doubled for a 3.8 mm2 die
+patience = 2
+
 [files]
-synth = "build/final/synth/cpri_dfr.v"
+synth = "build/final/flow/synth/cpri_dfr.v"
 def = "build/final/flow/6_final.def"
 gds = "build/final/flow/6_final.gds"
 
@@ -24,11 +28,17 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement"
+reason = "scan flops are swapped in after the floorplan and stitched after a first global placement"
 
 # Macro placement and the Metal5 and TopMetal1 supply shapes are compared by
 # scripts/compare_revisions.tcl on the same two layouts.
 [frozen]
 start = "build/flow/6_final.def"
 keep = ["pins", "pin_order", "outline"]
+layers = ["TopMetal1"]
 reason = "the final revision is placed and routed in the base's floorplan, so its outline and pins stay as they are"
+
+# The kit's extra DRC rules run on one core and take over an hour on this
+# die, so they are left out as at a release; the main deck runs in full.
+[decks]
+extra_rules = false

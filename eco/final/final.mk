@@ -49,3 +49,12 @@ final-compare:
 	@echo "comparing $(FLOW_BUILD)/6_final.def with $(FINAL_FLOW_BUILD)/6_final.def"
 	FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) BASE_DEF=$(FLOW_BUILD)/6_final.def \
 	FINAL_DEF=$(FINAL_FLOW_BUILD)/6_final.def openroad -no_init -no_splash -threads 2 -exit scripts/compare_revisions.tcl
+
+# Lay out the patched copy with the base's floorplan, grid and flow settings
+# The floorplan scripts place pins, macros and stripes by the same rules, so
+# the outline, pins, macro placement and grid come out as the base's, which
+# final-compare and the frozen check confirm.
+final-layout: $(FINAL_STAMP)
+	$(MAKE) --no-print-directory final BUILD=$(FINAL_FLOW_BUILD) RTL_FILES="$(FINAL_RTL_FILES)"
+
+.PHONY: final-layout
