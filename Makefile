@@ -158,3 +158,4 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)
 include $(ROOT)/scripts/ci.mk
 include $(ROOT)/eco/final/final.mk
+include $(ROOT)/scripts/signoff.mk

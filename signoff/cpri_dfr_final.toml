@@ -42,3 +42,31 @@ reason = "the final revision is placed and routed in the base's floorplan, so it
 # die, so they are left out as at a release; the main deck runs in full.
 [decks]
 extra_rules = false
+
+# Gray write pointers, write-valid flags and the bridge's request and
+# acknowledge levels, each through two flops of the receiving clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_buf[*].u_buf.ptr_gray", "g_buf[*].u_buf.valid_link", "u_cfg.cfg_ack", "u_cfg.cfg_req", "u_cfg.status_ack", "u_cfg.status_req"]
+reason = "the pointer is Gray-coded and each flag or handshake level holds for longer than two receiving cycles"
+
+# Outside reset pins, released by their own synchronizers
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["lnk_rst_n"]
+to = ["u_lnk_rst.stages"]
+reason = "an outside pin, asserted at once and released on lnk_clk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["loc_rst_n"]
+to = ["u_loc_rst.stages"]
+reason = "an outside pin, asserted at once and released on loc_clk"
+
+# Data held by the bridge while its request is pending
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.cfg_addr", "u_cfg.cfg_data", "u_cfg.cfg_gain", "u_cfg.cfg_kind", "u_cfg.status_data"]
+reason = "held stable from before the request is raised until it is acknowledged, and taken only on the synchronized request"

@@ -1,0 +1,40 @@
+# Sign-off of both revisions with the project's own checks
+
+SIGNOFF_DIR = $(ROOT)/build/signoff
+SIGNOFF_STEP = CI_DIR=$(SIGNOFF_DIR)/steps $(ROOT)/scripts/ci_step.sh
+FINAL_RESULTS = $(abspath $(FINAL_FLOW_BUILD))/results/ihp-sg13g2/$(DESIGN_NAME)/base
+SPEF_SLOW = parasitics/slow_1p08V_125C.spef
+SPEF_FAST = parasitics/fast_1p32V_m40C.spef
+OWN_ENV = env FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT)
+
+.PHONY: signoff
+
+# Build both revisions to GDS, then judge them one at a time
+# Every step runs and reports, and the target fails at the end if any failed.
+signoff: final final-layout
+	@mkdir -p $(SIGNOFF_DIR)/steps
+	@rm -f $(SIGNOFF_DIR)/steps/steps.tsv
+	-@$(SIGNOFF_STEP) base signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_DIR)/$(DESIGN_NAME)
+	-@$(SIGNOFF_STEP) final signoff run signoff/$(DESIGN_NAME)_final.toml --out $(SIGNOFF_DIR)/$(DESIGN_NAME)_final
+	-@$(SIGNOFF_STEP) xcheck_base $(MAKE) --no-print-directory -C tests/xcheck run \
+	  BUILD=$(SIGNOFF_DIR)/xcheck_base SYNTH_NETLIST=$(FLOW_BUILD)/synth/$(DESIGN_NAME).v
+	-@$(SIGNOFF_STEP) xcheck_final $(MAKE) --no-print-directory -C tests/xcheck run \
+	  BUILD=$(SIGNOFF_DIR)/xcheck_final SYNTH_NETLIST=$(abspath $(FINAL_FLOW_BUILD))/synth/$(DESIGN_NAME).v \
+	  RTL_FILES="$(abspath $(FINAL_RTL_FILES))"
+	-@$(SIGNOFF_STEP) scan_base $(MAKE) --no-print-directory -C tests/scan_shift run \
+	  FLOW_BUILD=$(FLOW_BUILD) ODB=$(RESULTS)/6_final.odb BUILD=$(SIGNOFF_DIR)/scan_base
+	-@$(SIGNOFF_STEP) scan_final $(MAKE) --no-print-directory -C tests/scan_shift run \
+	  FLOW_BUILD=$(abspath $(FINAL_FLOW_BUILD)) ODB=$(FINAL_RESULTS)/6_final.odb BUILD=$(SIGNOFF_DIR)/scan_final
+	-@$(SIGNOFF_STEP) clocks_base $(OWN_ENV) scripts/clock_report.sh \
+	  --spef-slow $(SIGNOFF_DIR)/$(DESIGN_NAME)/$(SPEF_SLOW) --spef-fast $(SIGNOFF_DIR)/$(DESIGN_NAME)/$(SPEF_FAST) \
+	  $(FLOW_BUILD)/6_final.def
+	-@$(SIGNOFF_STEP) clocks_final $(OWN_ENV) scripts/clock_report.sh \
+	  --spef-slow $(SIGNOFF_DIR)/$(DESIGN_NAME)_final/$(SPEF_SLOW) --spef-fast $(SIGNOFF_DIR)/$(DESIGN_NAME)_final/$(SPEF_FAST) \
+	  $(FINAL_FLOW_BUILD)/6_final.def
+	-@$(SIGNOFF_STEP) floorplan_base $(OWN_ENV) scripts/check_floorplan.sh $(FLOW_BUILD)/6_final.def
+	-@$(SIGNOFF_STEP) floorplan_final $(OWN_ENV) scripts/check_floorplan.sh $(FINAL_FLOW_BUILD)/6_final.def
+	-@$(SIGNOFF_STEP) write_latency $(MAKE) --no-print-directory -C tests/write_latency
+	-@$(SIGNOFF_STEP) revisions $(MAKE) --no-print-directory final-compare
+	@echo "==== sign-off summary"
+	@awk -F '\t' '{ printf "%-16s %-5s %6d s\n", $$1, $$2, $$3 } $$2 != "PASS" { failed++ } \
+	  END { exit failed > 0 }' $(SIGNOFF_DIR)/steps/steps.tsv
