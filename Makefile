@@ -159,3 +159,4 @@ clean-flow:
 include $(ROOT)/scripts/ci.mk
 include $(ROOT)/eco/final/final.mk
 include $(ROOT)/scripts/signoff.mk
+include $(ROOT)/scripts/handoff.mk
