@@ -216,19 +216,24 @@ placement and grid, so one floorplan serves both.
      - ``cpri_dfr.gds``
    * - abstract
      - ``cpri_dfr.lef``
-   * - timing model, slow corner (1.08 V, 125 C)
-     - ``cpri_dfr_slow.lib``
-   * - timing model, fast corner (1.32 V, -55 C)
-     - ``cpri_dfr_fast.lib``
-   * - netlist
+   * - timing models, slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
+     - ``cpri_dfr_slow.lib``, ``cpri_dfr_typ.lib``, ``cpri_dfr_fast.lib``
+   * - netlist, without fill cells
      - ``cpri_dfr.v``
-   * - parasitics
-     - ``cpri_dfr.spef``
+   * - parasitics per corner
+     - ``cpri_dfr_slow.spef``, ``cpri_dfr_typ.spef``, ``cpri_dfr_fast.spef``
    * - constraints, function and shift
      - ``cpri_dfr_func.sdc``, ``cpri_dfr_shift.sdc``
+   * - checksums and origin of each file
+     - ``manifest.txt``
 
-The ten SRAM macros come from the PDK, and their GDS is merged into the
-block's.
+``make handoff`` writes the base's views and ``make final-handoff`` the final
+revision's. Each timing model is written in a session with only its corner
+loaded, so the fast model carries the fast clock-to-output. The ten SRAM
+macros come from the PDK, and their GDS is merged into the block's. The
+constraint files source the sign-off command's helper (``sdc.tcl``) for the
+port budgets, so you need that helper, or the budgets typed in, to read them
+on their own.
 
 Latency
 -------
