@@ -707,23 +707,36 @@ The grid has no ring, because TopMetal2 belongs to the chip.
      - horizontal stripes over each macro, crossing its Metal4 supply pins
      - 3.0
      - 15.0
+   * - Metal5
+     - horizontal VDD and VSS pairs over the whole core, each centred on a
+       rail of its own net
+     - 2.0
+     - 151.2
    * - TopMetal1
      - vertical VDD and VSS stripes over the whole core, offset 20 um, which
        are the block's supply pins
      - 4.0
      - 75.6
 
-The rails are joined straight to TopMetal1 by via stacks. There are no Metal5
-stripes over the channels, because a Metal5 stripe over the rails would cut
-the rails under it off from their vias. The Metal5 pitch of 15 um puts at
-least one stripe on every macro supply pin, the shortest being the 18.9 um
+The rails are joined straight to TopMetal1 by via stacks. The sparse Metal5
+pairs stand in a grid of their own and sit on rails of their own net, because
+a Metal5 stripe of the core grid over the rails cut the rails under it off
+from their vias. The Metal5 pitch over the macros, 15 um, puts at least one
+stripe on every macro supply pin, the shortest being the 18.9 um
 ``VDDARRAY!`` pin of the coefficient memory. Each macro's Metal5 stripes
 join TopMetal1 where they cross it.
 
 Static IR drop is held to 3% of the supply on each of VDD and VSS. The grid
-is fed at the points where the chip's TopMetal2 straps will cross the
-TopMetal1 stripes, and those points are given to the sign-off command as the
-supply sources. A check after the grid is built stops the flow if any shape,
+is fed where the chip's TopMetal2 straps will cross the TopMetal1 stripes.
+The straps are taken as horizontal, one per net every 150 um (VDD at y = 90 +
+150k um, VSS at y = 165 + 150k um), which is twice the TopMetal1 pitch, so no
+point of a stripe lies more than 75 um from a feed point. That gives 310
+feed points on VDD and 320 on VSS, which ``scripts/feed_points.py`` writes
+from the routed DEF for the sign-off command. The static drop on the
+workload is 0.05% (runs: base routed), so the chip can space its straps much
+further apart before the block's share of the drop limit is reached.
+
+A check after the grid is built stops the flow if any shape,
 macro pins included, is cut off from it.
 
 Test
