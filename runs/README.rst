@@ -37,3 +37,23 @@ One row per run that decided something. Timing is at the slow corner
      - 34,731
      - 53%
      - :doc:`taps_trial`
+   * - base routed
+     - GDS, full sign-off
+     - +0.651
+     - 0
+     - +0.084 (fast)
+     - 0
+     - 0
+     - 39,174
+     - 54.8%
+     - :doc:`base_route`, :doc:`signoff_pass`
+   * - final routed
+     - GDS, full sign-off
+     - +0.590
+     - 0
+     - +0.082 (fast)
+     - 0
+     - 0
+     - 42,351
+     - 56.2%
+     - :doc:`signoff_pass`
