@@ -42,7 +42,7 @@ One row per run that decided something. Timing is at the slow corner
      - +0.651
      - 0
      - +0.084 (fast)
-     - 0
+     - 11 edges over adjusted capacity, none over real tracks
      - 0
      - 39,174
      - 54.8%
@@ -52,7 +52,7 @@ One row per run that decided something. Timing is at the slow corner
      - +0.590
      - 0
      - +0.082 (fast)
-     - 0
+     - not read
      - 0
      - 42,351
      - 56.2%
