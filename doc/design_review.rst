@@ -30,8 +30,8 @@ to the plan, and the test or run that covers it. Bench runs are named by their
      - serious
      - Step of 0, 1 or 2; a step of 2 reads each buffer a second time in the
        cycle before its own, and the window shifts by two.
-     - Bench runs ``ppm_fast`` and ``ppm_slow`` (link clock 1000 ppm fast and
-       slow), checked sample by sample.
+     - Bench runs ``link_fast`` and ``link_slow`` (link clock 1000 ppm fast and
+       slow), checked sample by sample; 10 steps of 2 and 10 of 0.
    * - DR-3
      - SRAM setup figures were hold times: ``ADDR`` and ``DIN`` hold 0.85 and
        1.03 ns slow, 0.34 and 0.40 ns fast; a register at the pin misses hold
@@ -53,8 +53,8 @@ to the plan, and the test or run that covers it. Bench runs are named by their
      - serious
      - Write-valid flag crosses beside the pointer; read control freezes,
        holds ``smp_valid`` low and aligns again at the next frame point.
-     - Bench runs ``lof`` and ``lnk_reset``, with an access in the first cycle
-       after the reset ends.
+     - Bench runs ``loss_of_frame`` and ``link_reset``, with a K28.5 in the
+       first cycle after the reset ends.
    * - DR-6
      - A disabled reference carrier stopped its pointer and its 9-bit fill
        wrapped, so the shared phase swept.
@@ -68,7 +68,7 @@ to the plan, and the test or run that covers it. Bench runs are named by their
      - serious
      - Master copies resent after the local reset, ``smp_valid`` low until
        then, sticky status bit, synchronous reset on registers at SRAM pins.
-     - Bench run ``loc_reset``, in traffic and during a coefficient load, with
+     - Bench run ``local_reset``, in traffic and during a coefficient load, with
        an access in the first cycle after the reset ends.
    * - DR-8
      - With ``ulk_rd_ready`` low there was no storage for read returns, so
@@ -76,7 +76,7 @@ to the plan, and the test or run that covers it. Bench runs are named by their
      - serious
      - Four-entry return FIFO; a read that finds it full is dropped and
        counted.
-     - Bench run ``packets``: six reads with ready low, order, drop count and
+     - Bench run ``registers``: six reads with ready low, order, drop count and
        stable valid and data.
    * - DR-9
      - Stitching by location could end a chain on a synchronizer's first
@@ -84,7 +84,8 @@ to the plan, and the test or run that covers it. Bench runs are named by their
      - minor
      - No chain ends on a first stage; the slot map is double-buffered and
        swapped at a basic frame boundary.
-     - Bench run ``coef_map``; the crossings check after stitching.
+     - Bench run ``map_swap``; the crossings check after stitching (sign-off
+       ``crossings``, 6 of 6).
    * - DR-10
      - ``TAPS`` was chosen on the synthesized count, but placement adds tie
        cells, hold cells and clock buffers worth more than one tap.
