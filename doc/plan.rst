@@ -448,7 +448,7 @@ coordinates.
    * - south channel
      - 15.12 to 189.00
      - pins of buffers 6 and 7, coefficient memory 1 at the core edge under
-       the east column (mirrored, pins up), the local clock trunk
+       the east column (mirrored, pins up)
    * - row 4
      - 189.00 to 408.77
      - buffers 6 and 7, R0, pins down
@@ -492,7 +492,7 @@ over the east column.
      - buffers 0, 2, 4 and 6
    * - column gap
      - 1120.85 to 1151.04
-     - local clock trunk, kept free of logic
+     - kept free of logic, clock wires only
    * - east column
      - 1151.04 to 1836.53
      - buffers 1, 3, 5 and 7, coefficient memories
@@ -561,46 +561,45 @@ Both clocks have 0.25 ns setup and 50 ps hold uncertainty and 5% OCV. In
 ``shift`` the tester drives both clock ports at 25 MHz, so no clock mux
 enters the functional tree.
 
-Trunks
-^^^^^^
+Clock trees
+^^^^^^^^^^^
 
 The local clock enters far from most of its loads, which sit near the east
-edge. A hand-built trunk of ``sg13g2_buf_16`` runs east along the south
-channel to the column gap and north up the gap to the middle channel. From
-hubs in the column gap, branches run along the three channels to taps near
-the ``B_CLK`` pins and capture registers. A further branch leaves the middle
-channel at the east column's edge for the east strip, where twelve taps (two
-in each of six rows) serve read control and the lanes.
-
-The link clock enters at the north-west corner. Its trunk runs south through
-the west strip to the middle channel, twelve taps serve the west strip, and
-three taps in each channel (under each column and in the column gap) serve
-the write stages and the ``A_CLK`` pins.
-
-Every tap sits at the same depth of trunk buffers below its port, and a tap
-with no sinks is left out. The tree builder then builds only below the taps,
-on the tap nets and on the gated nets behind the clock gates. Its clusters
-hold at most 8 sinks, because the kit's fanout limit of 8 binds the clock
-too, with buffers every 160 um and a skew bound of 0.3 ns.
+edge, and its tree must pass macros whose pins all face one side. The tree
+builder builds both trees from the ports with clusters of at most 8 sinks,
+because the kit's fanout limit of 8 binds the clock too, buffers about 600
+um apart, ``sg13g2_buf_16`` at the root and a skew bound of 0.3 ns. The
+macros' clock pins are sinks like the registers.
 
 .. list-table::
    :header-rows: 1
 
-   * - Budget, each clock, both corners
-     - ns
-   * - trunk to the farthest local tap, estimate
-     - 2.2
-   * - two leaf levels
-     - 0.8
-   * - insertion delay limit
+   * - Figure, slow corner
+     - ``lnk_clk``
+     - ``loc_clk``
+     - Limit
+   * - insertion delay after the tree, placement parasitics (ns)
+     - 2.277
+     - 2.504
      - 3.0
-   * - skew limit, macro clock pins included
+   * - insertion delay after routing, extracted (ns)
+     - 1.953
+     - 2.063
+     - 3.0
+   * - skew after routing, macro clock pins included (ns)
+     - 0.336
+     - 0.318
      - 0.6
 
-A tree that left the branches to the tree builder was estimated at 2.7 to
-3.3 ns for ``loc_clk``, which is why the branches are built by hand. The
-project's own script measures insertion and skew at both corners, after the
-tree and after routing.
+The first plan built the trunk and branches by hand through the channels and
+gaps, because an estimate put the local clock at 2.7 to 3.3 ns with the
+branches left to the tree builder. That trunk was built and measured against
+the tree builder alone. Its taps arrived early, but the tree builder then
+built each tap net on its own without balancing the taps or the gated nets,
+so it missed both limits (3.18 ns and 1.48 ns of skew on ``loc_clk``) while
+the tree builder alone met them (runs: clock trunk trial). The project's own
+script measures insertion and skew at both corners, after the tree and after
+routing.
 
 Crossings
 ^^^^^^^^^
