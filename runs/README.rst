@@ -57,3 +57,13 @@ One row per run that decided something. Timing is at the slow corner
      - 42,351
      - 56.2%
      - :doc:`signoff_pass`
+   * - clean checkout
+     - GDS of both, full sign-off of both
+     - as above
+     - 0
+     - as above
+     - not read
+     - 0
+     - as above
+     - as above
+     - :doc:`make_signoff`
