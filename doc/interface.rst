@@ -163,7 +163,11 @@ is 1. In the four cycles of a slot, ``smp_slot`` counts 0, 1, 2, 3 and lane
 ``smp_sof`` is 1 in the cycle of slot position 0 whose samples are the first
 of a radio frame. While ``smp_valid`` is 0 every other sample output is 0. A
 disabled carrier (``CARRIER_ENABLE``) gives 0 on I and Q in its cycles, with
-``smp_valid`` still 1.
+``smp_valid`` still 1. A carrier that the active slot map leaves out gives 0
+in the same way once the read side reaches the basic frames written after
+the map swap, because its buffer is written with 0 at every address that no
+sample fills. The same holds for each index of a container that the map
+leaves out.
 
 Timing from the frame strobe
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -179,11 +183,14 @@ revision, the same for every carrier.
 
 The read side has three ways of taking a frame point:
 
-* Alignment. The read side is not running and the configuration is valid and
-  the reference carrier's write-valid flag is 1. The read pointer is set to
+* Alignment. The read side is not running, the configuration is valid, every
+  coefficient phase has been written since the last local reset, and the
+  reference carrier's write-valid flag is 1. The read pointer is set to
   address 0 (with the write pointer's wrap bit), the phase to 0, the loop's
   target fill to the fill at that moment, and every window is cleared. The
-  first slot's outputs carry ``smp_sof``.
+  first slot's outputs carry ``smp_sof``. The target is kept until the next
+  alignment, so the loop holds the fill, and with it the delay from the
+  frame strobe to the samples, at its value at the alignment.
 * On time. The read side is running and ``P`` lies exactly ``FRAME_CYCLES``
   edges after the previous frame point. Nothing changes except that the slot
   that starts at ``P + 4`` carries ``smp_sof``.
@@ -291,7 +298,8 @@ Link registers
      - ``LOCAL_STATUS``
      - RO
      - 0
-     - [9:0] reference fill, [16] running, [17] local configuration valid
+     - [9:0] reference fill, [16] running, [17] local configuration valid,
+       [18] every coefficient phase written since the last local reset
    * - 0x0009
      - ``MAP_SWAP``
      - RW
@@ -314,6 +322,10 @@ Link registers
      - the map in use, same fields
 
 The default map gives slot ``k`` carrier ``k mod 8`` and index ``k div 8``.
+The K28.5 lane is chosen by the link, not by you, so check a map against
+lane 0: if no two slots of one carrier complete in the same link cycle there,
+the map loses no sample in any lane (design plan, section *Containers and
+slot map*).
 ``TIME`` is 0 at the first edge after the link reset is released inside the
 block and counts every edge after it. A timestamp is the value of ``TIME`` at
 the edge that sampled the event at the port. The K28.5 that moves the aligner
@@ -394,7 +406,10 @@ Coefficients
 
 Tap ``t`` of a phase is bits ``[12t+11:12t]`` of its word. Reads of these
 addresses return 0. The memories are not reset and keep their contents
-through either reset.
+through either reset. A local reset that arrives during a coefficient write
+can damage any phase, so the read side does not align after power-up or
+after a local reset until all 64 phases have been written since that reset
+(``LOCAL_STATUS`` bit 18). A link reset alone leaves this state as it is.
 
 Resets of one domain
 --------------------
@@ -416,7 +431,9 @@ Local reset alone
   configuration valid, and sets ``LOCAL_RESET_SEEN``. A strobe before that
   transfer is ignored. A coefficient write that had not been acknowledged when
   the local reset began is sent again when the reset ends, ahead of the
-  registers. The whole transfer ends within 256 link cycles.
+  registers. The whole transfer ends within 256 link cycles. The read side
+  then waits until all 64 coefficient phases have been written again, so
+  you must reload the coefficients after every local reset.
 
 No port accepts a transfer while the logic behind it is in reset. The
 internal reset ends two edges after the reset port rises, so inputs sampled
@@ -449,7 +466,12 @@ Where requests meet
    * - ``MAP_SWAP`` write in the cycle in which a pending swap is done
      - the write wins, the new swap stays pending and ``MAP_SWAP`` reads 1
    * - two slots completing in one link cycle name the same carrier
-     - the lower slot is written, the other is dropped, ``MAP_CONFLICT`` is set
+     - the lower slot is written and the other waits one cycle in the
+       carrier's wait register; nothing is lost
+   * - a sample of a carrier whose wait register is full, beyond the one
+       written in that cycle
+     - dropped, ``MAP_CONFLICT`` is set, and its address reads 0 unless another
+       slot of the frame wrote it
    * - frame strobe during local reset or before the configuration is valid
      - ignored
    * - frame strobe while ``READ_OFFSET`` counts down to a frame point

@@ -53,7 +53,29 @@ index``. A radio frame holds 150 x 256 x 8 = 307,200 samples per carrier, a
 whole number of 512-sample buffer turns, so its first sample lands on address
 0. A sample completes in the link cycle that delivers its last bit; with the
 K28.5 lane included that is cycle ``(L + (177 + 18k) div 8) div 8`` of the
-basic frame. Up to four slots complete in one cycle.
+basic frame. Up to four slots complete in one cycle, and slots complete in
+cycles 2 to 21.
+
+The K28.5 lane moves every slot's end by up to 7 bytes, so two slots of one
+carrier that end in different cycles in one lane can end in the same cycle in
+another. Each buffer has one write port, so each carrier's write stage has a
+one-sample wait register. In every cycle it writes the waiting sample if
+there is one, and otherwise the new sample of the lowest slot. The next
+sample of that carrier waits, and any further one is dropped and sets
+``MAP_CONFLICT``. A run of ``n`` cycles in any lane spans at most ``n + 1``
+cycles of lane 0, so a map in which no two slots of one carrier complete in
+the same cycle with K28.5 in lane 0 never loses a sample in any lane. A
+sample that waits is written one link cycle later than the others.
+
+Each write stage also notes which of the eight addresses of the current basic
+frame received a sample. After every sample of the frame has been written,
+address ``8 (X mod 64) + i`` of every buffer that received no sample of index
+``i`` is written with 0, with the timing of a slot that completes in cycle
+``23 + i``. A carrier that the active map leaves out, or an index that it
+leaves out, therefore reads 0 once the read side reaches that basic frame,
+and never replays old samples. The write is 7 samples or less behind the
+write pointer, so it lands before any read while the fill is normal. Nothing
+is written while the aligner is not locked.
 
 The unpacker works from an active copy of the slot map. A swap request is
 tagged with the basic frame in which it is first seen, and the shadow map is
@@ -188,7 +210,8 @@ Write path
 ^^^^^^^^^^
 
 A sample takes 7 link cycles from the edge that samples its last byte at
-``lnk_data`` to the write edge of its buffer, in every K28.5 lane.
+``lnk_data`` to the write edge of its buffer, in every K28.5 lane, and a
+sample that waits for its carrier's write port takes 8.
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +229,7 @@ A sample takes 7 link cycles from the edge that samples its last byte at
    * - E4
      - decompression
    * - E5
-     - distribution to the buffers, where the lowest slot wins a conflict
+     - distribution to the buffers, through each carrier's wait register
    * - E6
      - write-stage registers at the macro pins
    * - E7
@@ -245,7 +268,10 @@ Read control takes frame points as the interface specification describes.
 While running, it keeps a 10-bit read pointer ``r`` (the newest sample read)
 and computes once per slot the reference fill ``f = (w - r) mod 1024`` from the
 reference carrier's synchronized write pointer ``w``. With ``e = f - target``
-as a signed number, the loop filter and the phase accumulator are::
+as a signed number, the loop filter and the phase accumulator are as below.
+The target is the fill at the moment of alignment, kept until the next
+alignment. The loop therefore holds the delay that ``READ_OFFSET`` set, and
+never pulls the fill towards a fixed level such as half the buffer::
 
     integral  = integral + e * 2^KI                    (saturating, 26 bits signed)
     increment = clamp(2^24 + integral + e * 2^KP, 0, 2^25 - 1)
@@ -262,7 +288,8 @@ point lies between 16 and 496.
 
 Read control freezes the loop and holds ``smp_valid`` at 0 while the
 reference carrier's write-valid flag is 0, and after a local reset until the
-configuration is valid, then aligns at the next frame point.
+configuration is valid and every coefficient phase has been written, then
+aligns at the next frame point.
 
 The loop is spread over the four cycles of a slot. It computes the fill and
 the error in the first, the integral in the second and the increment in the
@@ -317,6 +344,17 @@ A lane reads its coefficient memory once per slot. The address is presented
 at the slot's first read edge ``R0``, the memory is clocked at ``R0 + 1``, and
 the coefficient register is loaded at ``R0 + 2`` and used up to ``R0 + 5``.
 A coefficient write takes one of the other three cycles of the slot.
+
+The local reset asserts asynchronously, so the registers that choose between
+a coefficient read and a write can see it at different times near a clock
+edge. A write in progress can then land at a mixture of its own address and
+the read address, and damage a phase that nothing sends again. The memories
+have no copy elsewhere, so read control keeps a mask of the 64 phases that
+have been written since the last local reset, and aligns only once every
+phase has been written. After power-up and after every local reset the
+coefficients must therefore be loaded in full before samples flow, and a
+damaged phase is always written again first. The mask shows in
+``LOCAL_STATUS``.
 
 Latency
 -------
