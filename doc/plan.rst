@@ -359,8 +359,9 @@ damaged phase is always written again first. The mask shows in
 Latency
 -------
 
-From the link input register to the buffer write takes at most 8 link cycles,
-with K28.5 in the worst lane (lane 7). From the buffer read to the sample
+From the link input register to the buffer write takes 7 link cycles in
+every K28.5 lane, and 8 for a sample that waits for its carrier's write port
+(the limit is 8). From the buffer read to the sample
 output takes 8 local cycles in the base revision and 10 in the final
 revision, the same for every carrier.
 

@@ -23,6 +23,7 @@ module cfg_bridge (
   output logic [9:0]  lnk_fill,
   output logic        lnk_running,
   output logic        lnk_cfg_valid,
+  output logic        lnk_coef_loaded,
   output logic        lnk_slip_seen,
   output logic        lnk_missing_seen,
   output logic        lnk_overflow_seen,
@@ -43,6 +44,7 @@ module cfg_bridge (
 
   // local side, from loc_core
   input  logic        coef_ack,
+  input  logic        coef_loaded,
   input  logic [9:0]  fill,
   input  logic        running,
   input  logic        overflow_now,
@@ -330,7 +332,7 @@ module cfg_bridge (
 
   // held status, never reset for the same reason as the configuration data
   logic        status_clk;
-  logic [16:0] status_data;
+  logic [17:0] status_data;
 
   clk_gate u_status_gate (
     .clk     (loc_clk),
@@ -340,7 +342,7 @@ module cfg_bridge (
   );
 
   always_ff @(posedge status_clk) begin
-    status_data <= {!announced, cfg_valid, underflow_held || underflow_now,
+    status_data <= {coef_loaded, !announced, cfg_valid, underflow_held || underflow_now,
                     overflow_held || overflow_now, missing_toggle, slip_toggle, running, fill};
   end
 
@@ -404,6 +406,7 @@ module cfg_bridge (
       lnk_fill             <= '0;
       lnk_running          <= 1'b0;
       lnk_cfg_valid        <= 1'b0;
+      lnk_coef_loaded      <= 1'b0;
       lnk_slip_seen        <= 1'b0;
       lnk_missing_seen     <= 1'b0;
       lnk_overflow_seen    <= 1'b0;
@@ -417,12 +420,13 @@ module cfg_bridge (
       end
 
       if (status_take) begin
-        status_seen   <= 1'b1;
-        last_slip     <= status_data[11];
-        last_missing  <= status_data[12];
-        lnk_fill      <= status_data[9:0];
-        lnk_running   <= status_data[10];
-        lnk_cfg_valid <= status_data[15];
+        status_seen     <= 1'b1;
+        last_slip       <= status_data[11];
+        last_missing    <= status_data[12];
+        lnk_fill        <= status_data[9:0];
+        lnk_running     <= status_data[10];
+        lnk_cfg_valid   <= status_data[15];
+        lnk_coef_loaded <= status_data[17];
       end
 
       lnk_slip_seen        <= compare && (status_data[11] != last_slip);

@@ -105,6 +105,7 @@ module cpri_dfr (
   logic [9:0]  link_fill;
   logic        link_running;
   logic        link_cfg_valid;
+  logic        link_coef_loaded;
   logic        link_slip_seen;
   logic        link_missing_seen;
   logic        link_overflow_seen;
@@ -145,6 +146,7 @@ module cpri_dfr (
     .local_fill       (link_fill),
     .local_running    (link_running),
     .local_cfg_valid  (link_cfg_valid),
+    .coef_loaded      (link_coef_loaded),
     .slip_seen        (link_slip_seen),
     .missing_seen     (link_missing_seen),
     .overflow_seen    (link_overflow_seen),
@@ -164,6 +166,7 @@ module cpri_dfr (
   logic [5:0]  coef_addr;
   logic [63:0] coef_data;
   logic        coef_ack;
+  logic        coef_loaded;
   logic [9:0]  fill;
   logic        running;
   logic        overflow_now;
@@ -190,6 +193,7 @@ module cpri_dfr (
     .lnk_fill             (link_fill),
     .lnk_running          (link_running),
     .lnk_cfg_valid        (link_cfg_valid),
+    .lnk_coef_loaded      (link_coef_loaded),
     .lnk_slip_seen        (link_slip_seen),
     .lnk_missing_seen     (link_missing_seen),
     .lnk_overflow_seen    (link_overflow_seen),
@@ -206,6 +210,7 @@ module cpri_dfr (
     .coef_addr            (coef_addr),
     .coef_data            (coef_data),
     .coef_ack             (coef_ack),
+    .coef_loaded          (coef_loaded),
     .fill                 (fill),
     .running              (running),
     .overflow_now         (overflow_now),
@@ -222,7 +227,7 @@ module cpri_dfr (
   logic [3:0][15:0] sample_q;
   logic             position_locked;
   logic [6:0]       position_bf;
-  logic [2:0]       position_group;
+  logic [4:0]       position_word;
 
   unpack u_unpack (
     .clk             (lnk_clk),
@@ -244,7 +249,7 @@ module cpri_dfr (
     .sample_q        (sample_q),
     .position_locked (position_locked),
     .position_bf     (position_bf),
-    .position_group  (position_group)
+    .position_word   (position_word)
   );
 
   // Distribute the writes
@@ -264,7 +269,7 @@ module cpri_dfr (
     .sample_q        (sample_q),
     .position_locked (position_locked),
     .position_bf     (position_bf),
-    .position_group  (position_group),
+    .position_word   (position_word),
     .wr_en           (wr_en),
     .wr_addr         (wr_addr),
     .wr_data         (wr_data),
@@ -328,6 +333,7 @@ module cpri_dfr (
     .underflow_now  (underflow_now),
     .slip_toggle    (slip_toggle),
     .missing_toggle (missing_toggle),
+    .coef_loaded    (coef_loaded),
     .smp_valid      (smp_valid),
     .smp_sof        (smp_sof),
     .smp_slot       (smp_slot),

@@ -46,6 +46,7 @@ module ctrl_timing
   input  logic [9:0]            local_fill,
   input  logic                  local_running,
   input  logic                  local_cfg_valid,
+  input  logic                  coef_loaded,
   input  logic                  slip_seen,
   input  logic                  missing_seen,
   input  logic                  overflow_seen,
@@ -430,7 +431,7 @@ module ctrl_timing
       ADDR_READ_DROPS:     read_data = {16'd0, read_drops};
       ADDR_HF_RX_TIME:     read_data = hf_rx_time;
       ADDR_HF_TX_TIME:     read_data = hf_tx_time;
-      ADDR_LOCAL_STATUS:   read_data = {14'd0, local_cfg_valid, local_running, 6'd0, local_fill};
+      ADDR_LOCAL_STATUS:   read_data = {13'd0, coef_loaded, local_cfg_valid, local_running, 6'd0, local_fill};
       ADDR_MAP_SWAP:       read_data = {31'd0, map_swap_req};
       ADDR_TIME:           read_data = time_count;
       ADDR_CARRIER_ENABLE: read_data = {24'd0, carrier_enable};

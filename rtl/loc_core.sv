@@ -29,6 +29,7 @@ module loc_core
   output logic underflow_now,
   output logic slip_toggle,
   output logic missing_toggle,
+  output logic coef_loaded,
   output logic smp_valid,
   output logic smp_sof,
   output logic [1:0] smp_slot,
@@ -57,6 +58,8 @@ module loc_core
     .rst_n(rst_n),
     .frm_strobe(frm_strobe),
     .cfg_valid(cfg_valid),
+    .coef_ack(coef_ack),
+    .coef_addr(coef_addr),
     .ref_carrier(ref_carrier),
     .read_offset(read_offset),
     .frame_cycles(frame_cycles),
@@ -79,7 +82,8 @@ module loc_core
     .overflow_now(overflow_now),
     .underflow_now(underflow_now),
     .slip_toggle(slip_toggle),
-    .missing_toggle(missing_toggle)
+    .missing_toggle(missing_toggle),
+    .coef_loaded(coef_loaded)
   );
 
   // Build the interpolator lanes

@@ -9,6 +9,8 @@ module rd_ctrl
   input  logic rst_n,
   input  logic frm_strobe,
   input  logic cfg_valid,
+  input  logic coef_ack,
+  input  logic [PHASE_BITS-1:0] coef_addr,
   input  logic [2:0] ref_carrier,
   input  logic [15:0] read_offset,
   input  logic [20:0] frame_cycles,
@@ -31,7 +33,8 @@ module rd_ctrl
   output logic overflow_now,
   output logic underflow_now,
   output logic slip_toggle,
-  output logic missing_toggle
+  output logic missing_toggle,
+  output logic coef_loaded
 );
 
   localparam int LINE = LATENCY + 5;
@@ -68,10 +71,25 @@ module rd_ctrl
     end
   end
 
+  // Note the coefficient phases written since the local reset
+  logic [PHASES-1:0] phase_written;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_written <= '0;
+      coef_loaded <= 1'b0;
+    end else begin
+      if (coef_ack) begin
+        phase_written[coef_addr] <= 1'b1;
+      end
+      coef_loaded <= &phase_written;
+    end
+  end
+
   logic can_align;
   logic strobe_take;
 
-  assign can_align = cfg_valid & ref_valid;
+  assign can_align = cfg_valid & coef_loaded & ref_valid;
   assign strobe_take = strobe_q & ~strobe_prev & can_align;
 
   // Count the offset down to the frame point

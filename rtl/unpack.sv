@@ -25,7 +25,7 @@ module unpack
   output logic [3:0][15:0]   sample_q,
   output logic               position_locked,
   output logic [6:0]         position_bf,
-  output logic [2:0]         position_group
+  output logic [4:0]         position_word
 );
 
   localparam int OUTPUTS = 4;
@@ -37,13 +37,15 @@ module unpack
   // Output m takes the slot whose last bit lies in bits 18m to 18m + 17 of
   // the newest word. Slots are 18 bits apart, so an output never gets two,
   // and its first bit can only sit at one of nine even offsets of the window.
+  // An empty output takes offset 15, which selects no bits, so that its
+  // sample is 0. The zero fill of the write stages relies on it.
   function automatic pick_row_t [255:0] build_picks();
     pick_row_t [255:0] rows;
     int last_bit;
     int m;
     for (int lane_number = 0; lane_number < 8; lane_number++) begin
       for (int word_number = 0; word_number < 32; word_number++) begin
-        rows[32 * lane_number + word_number] = '0;
+        rows[32 * lane_number + word_number] = {OUTPUTS{11'h00F}};
         for (int slot = 0; slot < MAP_ENTRIES; slot++) begin
           last_bit = 8 * lane_number + 177 + 18 * slot - 64 * word_number;
           if (last_bit >= 0 && last_bit < 64) begin
@@ -160,7 +162,7 @@ module unpack
   logic [OUTPUTS-1:0][17:0]  extract_raw;
   logic                      extract_locked;
   logic [6:0]                extract_bf;
-  logic [2:0]                extract_group;
+  logic [4:0]                extract_word;
 
   assign pick = PICKS[{window_lane, window_word}];
 
@@ -182,7 +184,7 @@ module unpack
       extract_raw    <= '0;
       extract_locked <= 1'b0;
       extract_bf     <= '0;
-      extract_group  <= '0;
+      extract_word   <= '0;
     end else begin
       for (int m = 0; m < OUTPUTS; m++) begin
         extract_valid[m] <= pick[m][10] && window_locked;
@@ -191,7 +193,7 @@ module unpack
       extract_raw    <= raw;
       extract_locked <= window_locked;
       extract_bf     <= window_bf;
-      extract_group  <= window_word[4:2];
+      extract_word   <= window_word;
     end
   end
 
@@ -202,7 +204,7 @@ module unpack
   logic [OUTPUTS-1:0][17:0]  mapped_raw;
   logic                      mapped_locked;
   logic [6:0]                mapped_bf;
-  logic [2:0]                mapped_group;
+  logic [4:0]                mapped_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -212,7 +214,7 @@ module unpack
       mapped_raw     <= '0;
       mapped_locked  <= 1'b0;
       mapped_bf      <= '0;
-      mapped_group   <= '0;
+      mapped_word    <= '0;
     end else begin
       for (int m = 0; m < OUTPUTS; m++) begin
         mapped_carrier[m] <= map_active[extract_slot[m]][2:0];
@@ -222,7 +224,7 @@ module unpack
       mapped_raw    <= extract_raw;
       mapped_locked <= extract_locked;
       mapped_bf     <= extract_bf;
-      mapped_group  <= extract_group;
+      mapped_word   <= extract_word;
     end
   end
 
@@ -248,7 +250,7 @@ module unpack
       sample_q        <= '0;
       position_locked <= 1'b0;
       position_bf     <= '0;
-      position_group  <= '0;
+      position_word   <= '0;
     end else begin
       for (int m = 0; m < OUTPUTS; m++) begin
         if (shift[m][3]) begin
@@ -264,7 +266,7 @@ module unpack
       sample_index    <= mapped_index;
       position_locked <= mapped_locked;
       position_bf     <= mapped_bf;
-      position_group  <= mapped_group;
+      position_word   <= mapped_word;
     end
   end
 

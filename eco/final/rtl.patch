@@ -8,7 +8,7 @@
    input  logic        lnk_local_write,
    input  logic        lnk_coef_write,
    input  logic [5:0]  lnk_coef_addr,
-@@ -37,6 +38,7 @@
+@@ -38,6 +39,7 @@
    output logic [20:0] frame_cycles,
    output logic [3:0]  loop_kp,
    output logic [3:0]  loop_ki,
@@ -16,7 +16,7 @@
    output logic        coef_req,
    output logic [5:0]  coef_addr,
    output logic [63:0] coef_data,
-@@ -121,6 +123,7 @@
+@@ -123,6 +125,7 @@
    logic [1:0]  cfg_kind;
    logic [5:0]  cfg_addr;
    logic [63:0] cfg_data;
@@ -24,7 +24,7 @@
  
    clk_gate u_cfg_hold_gate (
      .clk     (lnk_clk),
-@@ -132,6 +135,7 @@
+@@ -134,6 +137,7 @@
    always_ff @(posedge cfg_hold_clk) begin
      cfg_kind <= send_kind;
      cfg_addr <= coef_wait_addr;
@@ -32,7 +32,7 @@
      if (send_kind == KIND_COEF) begin
        cfg_data <= coef_wait_data;
      end else begin
-@@ -223,6 +227,7 @@
+@@ -225,6 +229,7 @@
        frame_cycles   <= 21'd1228800;
        loop_kp        <= 4'hC;
        loop_ki        <= 4'h3;
@@ -40,7 +40,7 @@
      end else begin
        carrier_enable <= cfg_data[7:0];
        ref_carrier    <= cfg_data[10:8];
-@@ -230,6 +235,7 @@
+@@ -232,6 +237,7 @@
        frame_cycles   <= cfg_data[47:27];
        loop_kp        <= cfg_data[51:48];
        loop_ki        <= cfg_data[55:52];
@@ -58,7 +58,7 @@
    logic        link_local_write;
    logic        link_coef_write;
    logic [5:0]  link_coef_addr;
-@@ -138,6 +139,7 @@
+@@ -139,6 +140,7 @@
      .frame_cycles     (link_frame_cycles),
      .loop_kp          (link_loop_kp),
      .loop_ki          (link_loop_ki),
@@ -66,7 +66,7 @@
      .local_write      (link_local_write),
      .coef_write       (link_coef_write),
      .coef_addr        (link_coef_addr),
-@@ -160,6 +162,7 @@
+@@ -162,6 +164,7 @@
    logic [20:0] frame_cycles;
    logic [3:0]  loop_kp;
    logic [3:0]  loop_ki;
@@ -74,7 +74,7 @@
    logic        coef_req;
    logic [5:0]  coef_addr;
    logic [63:0] coef_data;
-@@ -183,6 +186,7 @@
+@@ -186,6 +189,7 @@
      .lnk_frame_cycles     (link_frame_cycles),
      .lnk_loop_kp          (link_loop_kp),
      .lnk_loop_ki          (link_loop_ki),
@@ -82,7 +82,7 @@
      .lnk_local_write      (link_local_write),
      .lnk_coef_write       (link_coef_write),
      .lnk_coef_addr        (link_coef_addr),
-@@ -202,6 +206,7 @@
+@@ -206,6 +210,7 @@
      .frame_cycles         (frame_cycles),
      .loop_kp              (loop_kp),
      .loop_ki              (loop_ki),
@@ -90,7 +90,7 @@
      .coef_req             (coef_req),
      .coef_addr            (coef_addr),
      .coef_data            (coef_data),
-@@ -313,6 +318,7 @@
+@@ -318,6 +323,7 @@
      .frame_cycles   (frame_cycles),
      .loop_kp        (loop_kp),
      .loop_ki        (loop_ki),
@@ -129,7 +129,7 @@
    output logic                  local_write,
    output logic                  coef_write,
    output logic [5:0]            coef_addr,
-@@ -68,6 +69,7 @@
+@@ -69,6 +70,7 @@
    localparam logic [15:0] ADDR_READ_OFFSET    = 16'h0202;
    localparam logic [15:0] ADDR_FRAME_CYCLES   = 16'h0203;
    localparam logic [15:0] ADDR_LOOP_GAIN      = 16'h0204;
@@ -137,7 +137,7 @@
  
    localparam logic [7:0] TYPE_NONE  = 8'h00;
    localparam logic [7:0] TYPE_WRITE = 8'h01;
-@@ -193,6 +195,7 @@
+@@ -194,6 +196,7 @@
    logic        write_read_drops;
    logic        write_map_swap;
    logic [4:0]  write_local;
@@ -145,7 +145,7 @@
  
    assign map_write         = cmd_write && (cmd_addr[15:6] == 10'b0000_0001_00);
    assign coef_range        = cmd_addr[15:7] == 9'b0001_0000_0;
-@@ -206,6 +209,9 @@
+@@ -207,6 +210,9 @@
      for (int r = 0; r < 5; r++) begin
        write_local[r] = cmd_write && (cmd_addr == ADDR_CARRIER_ENABLE + 16'(r));
      end
@@ -155,7 +155,7 @@
    end
  
    // shadow map entries, each on its own gated clock
-@@ -286,11 +292,35 @@
+@@ -287,11 +293,35 @@
      end
    end
  
@@ -192,7 +192,7 @@
      end
    end
  
-@@ -443,6 +473,8 @@
+@@ -444,6 +474,8 @@
            read_data = {26'd0, map_shadow[cmd_addr[5:0]]};
          end else if (cmd_addr[15:6] == 10'b0000_0001_01) begin
            read_data = {26'd0, map_active[cmd_addr[5:0]]};
@@ -265,7 +265,7 @@
    input  logic coef_req,
    input  logic [5:0] coef_addr,
    input  logic [63:0] coef_data,
-@@ -39,7 +40,7 @@
+@@ -40,7 +41,7 @@
  );
  
    // Set the read latency in local cycles
@@ -274,7 +274,7 @@
  
    logic [CARRIERS_PER_LANE-1:0] window_en;
    logic window_clear;
-@@ -49,6 +50,7 @@
+@@ -50,6 +51,7 @@
    logic out_valid;
    logic out_sof;
    logic [1:0] out_slot;
@@ -282,7 +282,7 @@
  
    rd_ctrl #(
      .LATENCY(LATENCY)
-@@ -74,6 +76,7 @@
+@@ -77,6 +79,7 @@
      .out_valid(out_valid),
      .out_sof(out_sof),
      .out_slot(out_slot),
@@ -290,7 +290,7 @@
      .fill(fill),
      .running(running),
      .overflow_now(overflow_now),
-@@ -110,6 +113,22 @@
+@@ -114,6 +117,22 @@
    // Acknowledge when both lanes have written
    assign coef_ack = &coef_written;
  
@@ -313,7 +313,7 @@
    // Register the outputs
    smp_out u_smp_out (
      .clk(clk),
-@@ -118,10 +137,10 @@
+@@ -122,10 +141,10 @@
      .valid(out_valid),
      .sof(out_sof),
      .slot(out_slot),
@@ -330,7 +330,7 @@
      .smp_slot(smp_slot),
 --- a/rtl/rd_ctrl.sv
 +++ b/rtl/rd_ctrl.sv
-@@ -26,6 +26,7 @@
+@@ -28,6 +28,7 @@
    output logic out_valid,
    output logic out_sof,
    output logic [1:0] out_slot,
@@ -338,7 +338,7 @@
    output logic [PTR_BITS-1:0] fill,
    output logic running,
    output logic overflow_now,
-@@ -348,17 +349,23 @@
+@@ -366,17 +367,23 @@
    end
  
    // Time the output tags
@@ -362,7 +362,7 @@
      end
    end
  
-@@ -367,10 +374,12 @@
+@@ -385,10 +392,12 @@
        out_valid <= 1'b0;
        out_sof <= 1'b0;
        out_slot <= '0;
