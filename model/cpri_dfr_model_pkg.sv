@@ -120,21 +120,48 @@ package cpri_dfr_model_pkg;
       return (k28_lane + (177 + 18 * slot) / 8) / 8;
     endfunction
 
-    // Slots that are written under a map: in one link cycle the lowest slot naming a carrier wins
+    // Slots that reach their buffer under a map. Each carrier writes one sample a cycle, the waiting
+    // one first, keeps the next in its wait register and drops any further one.
     static function bit [SLOTS-1:0] slots_written(input slot_map_t map, input int k28_lane,
-                                                     output bit conflict);
+                                                     output int waits, output int drops);
       bit [SLOTS-1:0] written;
-      conflict = 0;
-      written = '1;
-      for (int k = 0; k < SLOTS; k++) begin
-        for (int j = 0; j < k; j++) begin
-          if (slot_done_cycle(j, k28_lane) == slot_done_cycle(k, k28_lane) && map[j][2:0] == map[k][2:0]) begin
-            written[k] = 0;
-            conflict = 1;
+      int waiting[CARRIERS];
+      written = '0;
+      waits = 0;
+      drops = 0;
+      for (int c = 0; c < CARRIERS; c++)
+        waiting[c] = -1;
+      for (int cycle = 0; cycle < BF_CYCLES; cycle++) begin
+        int queue[CARRIERS][$];
+        for (int c = 0; c < CARRIERS; c++) begin
+          if (waiting[c] >= 0)
+            queue[c].push_back(waiting[c]);
+          waiting[c] = -1;
+        end
+        for (int k = 0; k < SLOTS; k++)
+          if (slot_done_cycle(k, k28_lane) == cycle)
+            queue[map[k][2:0]].push_back(k);
+        for (int c = 0; c < CARRIERS; c++) begin
+          if (queue[c].size() > 0)
+            written[queue[c][0]] = 1;
+          if (queue[c].size() > 1) begin
+            waiting[c] = queue[c][1];
+            waits++;
           end
+          if (queue[c].size() > 2)
+            drops += queue[c].size() - 2;
         end
       end
       return written;
+    endfunction
+
+    // Two slots of one carrier that complete in the same link cycle
+    static function bit same_cycle_pair(input slot_map_t map, input int k28_lane);
+      for (int k = 1; k < SLOTS; k++)
+        for (int j = 0; j < k; j++)
+          if (slot_done_cycle(j, k28_lane) == slot_done_cycle(k, k28_lane) && map[j][2:0] == map[k][2:0])
+            return 1;
+      return 0;
     endfunction
 
     // Put a field of a basic frame, least significant bit first

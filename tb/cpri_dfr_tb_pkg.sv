@@ -6,6 +6,15 @@ package cpri_dfr_tb_pkg;
 
   import cpri_dfr_model_pkg::*;
 
+  // Basic frame as sent, kept until the link's lock state over its writes is known
+  class sent_frame;
+    longint number;
+    longint start_edge;
+    slot_map_t map;
+    bit [3:0] exponent[CARRIERS];
+    bit [17:0] slot_iq[SLOTS];
+  endclass
+
   class cpri_dfr_bench;
 
     localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
@@ -112,6 +121,11 @@ package cpri_dfr_tb_pkg;
     int hist_i[CARRIERS][HISTORY];
     int hist_q[CARRIERS][HISTORY];
     longint hist_tag[CARRIERS][HISTORY];
+    sent_frame unsettled[$];
+    longint forget_before = -1;
+    bit forget_pending = 0;
+    longint lof_change_edges[$];
+    bit lof_change_levels[$];
 
     // coefficient words and carrier enables with the time their packet was taken
     version_t coef_versions[PHASES][$];
@@ -198,22 +212,21 @@ package cpri_dfr_tb_pkg;
       int packet_slot;
       control_word_t word;
       frame_bytes_t bytes;
-      bit [3:0] exponent[CARRIERS];
-      bit [8:0] mant_i[CARRIERS][SAMPLES_PER_FRAME];
-      bit [8:0] mant_q[CARRIERS][SAMPLES_PER_FRAME];
-      bit [17:0] slot_iq[SLOTS];
       byte unsigned spare[92];
-      bit [SLOTS-1:0] written;
-      bit conflict;
       bit k28;
       bit [31:0] draw;
       link_byte_t entry;
+      sent_frame record;
 
       frame = next_frame;
       next_frame++;
       hyperframe = frame / HF_FRAMES;
       position = int'(frame % HF_FRAMES);
       regs.frame_boundary();
+      record = new();
+      record.number = frame;
+      record.start_edge = lnk_edges + 1;
+      record.map = regs.map_active;
 
       // control word
       packet_slot = -1;
@@ -230,58 +243,17 @@ package cpri_dfr_tb_pkg;
         fill_control_word(word, frame);
       end
 
-      // draw the samples of every carrier
-      for (int c = 0; c < CARRIERS; c++) begin
-        exponent[c] = 4'(random32());
-        for (int i = 0; i < SAMPLES_PER_FRAME; i++) begin
-          draw = random32();
-          mant_i[c][i] = draw[8:0];
-          mant_q[c][i] = draw[24:16];
-        end
+      // Draw every slot apart, so that a map that names one sample twice shows which slot was written last
+      for (int c = 0; c < CARRIERS; c++)
+        record.exponent[c] = 4'(random32());
+      for (int k = 0; k < SLOTS; k++) begin
+        draw = random32();
+        record.slot_iq[k] = {draw[24:16], draw[8:0]};
       end
-
-      // place them by the active map
-      for (int k = 0; k < SLOTS; k++)
-        slot_iq[k] = {mant_q[regs.map_active[k][2:0]][regs.map_active[k][5:3]],
-                      mant_i[regs.map_active[k][2:0]][regs.map_active[k][5:3]]};
       for (int i = 0; i < 92; i++)
         spare[i] = 8'(random32());
-      cpri_dfr_model::build_frame(bytes, word, exponent, slot_iq, spare);
-
-      // keep what each buffer address holds: the old sample unless a slot writes it
-      written = cpri_dfr_model::slots_written(regs.map_active, k28_lane, conflict);
-      for (int c = 0; c < CARRIERS; c++) begin
-        for (int i = 0; i < SAMPLES_PER_FRAME; i++) begin
-          longint sample;
-          longint older;
-          int index;
-          int older_index;
-          sample = 8 * frame + i;
-          older = sample - BUF_DEPTH;
-          index = int'(sample % HISTORY);
-          older_index = int'((older + HISTORY) % HISTORY);
-          if (older >= 0 && hist_tag[c][older_index] == older) begin
-            hist_i[c][index] = hist_i[c][older_index];
-            hist_q[c][index] = hist_q[c][older_index];
-            hist_tag[c][index] = sample;
-          end
-          else
-            hist_tag[c][index] = -1;
-        end
-      end
-      for (int k = 0; k < SLOTS; k++) begin
-        if (written[k]) begin
-          int c;
-          int i;
-          int index;
-          c = regs.map_active[k][2:0];
-          i = regs.map_active[k][5:3];
-          index = int'((8 * frame + i) % HISTORY);
-          hist_i[c][index] = cpri_dfr_model::decompress(mant_i[c][i], exponent[c]);
-          hist_q[c][index] = cpri_dfr_model::decompress(mant_q[c][i], exponent[c]);
-          hist_tag[c][index] = 8 * frame + i;
-        end
-      end
+      cpri_dfr_model::build_frame(bytes, word, record.exponent, record.slot_iq, spare);
+      unsettled.push_back(record);
 
       // queue the bytes
       for (int b = 0; b < BF_BYTES; b++) begin
@@ -294,6 +266,78 @@ package cpri_dfr_tb_pkg;
         entry.frame = frame;
         byte_queue.push_back(entry);
       end
+    endfunction
+
+    // Lock seen at ulk_lof between two link edges: 0 never, 1 throughout, 2 changing
+    function int lock_over(longint from, longint to);
+      bit level;
+      level = 1;
+      foreach (lof_change_edges[i]) begin
+        if (lof_change_edges[i] <= from)
+          level = lof_change_levels[i];
+        else if (lof_change_edges[i] <= to)
+          return 2;
+      end
+      return level ? 0 : 1;
+    endfunction
+
+    // Put a frame into the buffers once the lock over its writes is known. Locked, every address of the
+    // frame is written, with 0 where no slot wrote it. Unlocked, nothing is written.
+    function void settle_frame(sent_frame record);
+      int state;
+      bit [SLOTS-1:0] written;
+      int waits;
+      int drops;
+      state = (record.start_edge < forget_before) ? 2 : lock_over(record.start_edge + 4, record.start_edge + 40);
+      for (int c = 0; c < CARRIERS; c++) begin
+        for (int i = 0; i < SAMPLES_PER_FRAME; i++) begin
+          longint sample;
+          longint older;
+          int index;
+          int older_index;
+          sample = 8 * record.number + i;
+          older = sample - BUF_DEPTH;
+          index = int'(sample % HISTORY);
+          older_index = int'((older + HISTORY) % HISTORY);
+          hist_tag[c][index] = -1;
+          if (state == 1) begin
+            hist_i[c][index] = 0;
+            hist_q[c][index] = 0;
+            hist_tag[c][index] = sample;
+          end
+          else if (state == 0 && older >= 0 && hist_tag[c][older_index] == older) begin
+            hist_i[c][index] = hist_i[c][older_index];
+            hist_q[c][index] = hist_q[c][older_index];
+            hist_tag[c][index] = sample;
+          end
+        end
+      end
+      if (state != 1)
+        return;
+
+      // slots in write order, so the last write of an address stays
+      written = cpri_dfr_model::slots_written(record.map, k28_lane, waits, drops);
+      for (int k = 0; k < SLOTS; k++) begin
+        if (written[k]) begin
+          int c;
+          int index;
+          c = record.map[k][2:0];
+          index = int'((8 * record.number + record.map[k][5:3]) % HISTORY);
+          hist_i[c][index] = cpri_dfr_model::decompress(record.slot_iq[k][8:0], record.exponent[c]);
+          hist_q[c][index] = cpri_dfr_model::decompress(record.slot_iq[k][17:9], record.exponent[c]);
+        end
+      end
+    endfunction
+
+    // Take nothing that the buffers held before now as a known sample, once the read side has stopped
+    function void forget_samples();
+      forget_before = lnk_edges + 1;
+      forget_pending = 1;
+    endfunction
+
+    function void settle_frames();
+      while (unsettled.size() > 0 && unsettled[0].start_edge + 48 < lnk_edges)
+        settle_frame(unsettled.pop_front());
     endfunction
 
     // Drive the bytes that the next rising edge samples
@@ -403,6 +447,8 @@ package cpri_dfr_tb_pkg;
       // lock changes
       if (vif.ulk_lof != lof_level) begin
         lof_level = vif.ulk_lof;
+        lof_change_edges.push_back(lnk_edges);
+        lof_change_levels.push_back(vif.ulk_lof);
         if (vif.ulk_lof) begin
           loss_count++;
           loss_edge = lnk_edges;
@@ -430,6 +476,8 @@ package cpri_dfr_tb_pkg;
     int frame_cycles_cfg = 2048;
     int offset_choice = -1;
     int frame_choice = 2048;
+    int start_position = 240;
+    longint sof_count = 0;
 
     function void local_drive();
       longint sample_edge;
@@ -509,6 +557,9 @@ package cpri_dfr_tb_pkg;
     longint latency_min = NEVER;
     longint latency_max = -1;
     bit [PHASES-1:0] phases_used = '0;
+    int zero_carrier = -1;
+    int last_fill = -1;
+    longint zero_slots = 0;
 
     function int s16(bit [15:0] value);
       return int'($signed(value));
@@ -745,6 +796,9 @@ package cpri_dfr_tb_pkg;
         void'(next.pop_back());
       tracks = next;
       slots_checked++;
+      if (zero_carrier >= 0 && slot_status[zero_carrier] == CARRIER_ON && got_i[zero_carrier] == 0 &&
+          got_q[zero_carrier] == 0)
+        zero_slots++;
       phases_used[tracks[0].p] = 1;
 
       // read latency of every carrier after an alignment
@@ -913,6 +967,12 @@ package cpri_dfr_tb_pkg;
     endfunction
 
     function void stop_read_side(string why);
+      if (forget_pending) begin
+        for (int c = 0; c < CARRIERS; c++)
+          for (int i = 0; i < HISTORY; i++)
+            hist_tag[c][i] = -1;
+        forget_pending = 0;
+      end
       running = 0;
       stop_armed = 0;
       slot_fill = 0;
@@ -996,6 +1056,8 @@ package cpri_dfr_tb_pkg;
       if (vif.smp_sof != expect_sof)
         fail($sformatf("smp_sof is %b after local edge %0d, model %b (frame point %0d)", vif.smp_sof, e,
                        expect_sof, last_point));
+      else if (expect_sof)
+        sof_count++;
       if (vif.smp_slot != expect_pos)
         fail($sformatf("smp_slot is %0d after local edge %0d, model %0d", vif.smp_slot, e, expect_pos));
 
@@ -1095,14 +1157,24 @@ package cpri_dfr_tb_pkg;
     task check_local_status();
       bit [31:0] data;
       reg_read(REG_LOCAL_STATUS, data);
-      note($sformatf("LOCAL_STATUS %h: fill %0d, running %b, configuration valid %b", data, data[9:0],
-                     data[16], data[17]));
-      if (!data[16] || !data[17])
-        fail("LOCAL_STATUS does not show the read side running with a valid configuration");
+      note($sformatf("LOCAL_STATUS %h: fill %0d, running %b, configuration valid %b, coefficients %b", data,
+                     data[9:0], data[16], data[17], data[18]));
+      if (!data[16] || !data[17] || !data[18])
+        fail("LOCAL_STATUS does not show the read side running with a valid configuration and every phase written");
       if (data[9:0] < 8 || data[9:0] > 504)
         fail($sformatf("reference fill %0d outside 8 to 504", data[9:0]));
-      if (data[31:18] != 0 || data[15:10] != 0)
+      if (data[31:19] != 0 || data[15:10] != 0)
         fail("LOCAL_STATUS has unlisted bits set");
+      last_fill = data[9:0];
+    endtask
+
+    // Read side stopped, with the phase mask as given
+    task expect_stopped(bit coefficients, string when);
+      bit [31:0] data;
+      reg_read(REG_LOCAL_STATUS, data);
+      note($sformatf("LOCAL_STATUS %h %s", data, when));
+      if (data[16] || data[18] != coefficients || data[31:19] != 0 || data[15:10] != 0)
+        fail($sformatf("LOCAL_STATUS %h %s, expected running 0 and coefficient bit %b", data, when, coefficients));
     endtask
 
     function bit [63:0] random_coef_word();
@@ -1173,13 +1245,13 @@ package cpri_dfr_tb_pkg;
       end
     endtask
 
-    // Start strobes so that the frame point finds the write position near the buffer's middle
+    // Start strobes so that the frame point finds the write position at start_position
     task start_strobes();
       forever begin
         longint position;
         @(negedge vif.loc_clk);
         position = (stream_bytes / 32 + (read_offset_cfg + 8) / 4) % BUF_DEPTH;
-        if (position >= 240 && position < 244)
+        if (position >= start_position && position < start_position + 4)
           break;
       end
       strobe_next = loc_edges + 2;
@@ -1266,6 +1338,7 @@ package cpri_dfr_tb_pkg;
       reg_write(REG_FRAME_CYCLES, 32'(frame_cycles_cfg));
       if (ref_carrier != 0)
         reg_write(REG_REF_CARRIER, 32'(ref_carrier));
+      expect_stopped(0, "before the coefficients");
       load_coefficients(0);
       expect_sticky(0);
       expect_read(REG_LOOP_GAIN, LOOP_GAIN_RESET, '1, "LOOP_GAIN");
@@ -1274,6 +1347,7 @@ package cpri_dfr_tb_pkg;
       expect_read(REG_CARRIER_ENABLE, 32'hFF, '1, "CARRIER_ENABLE");
       note("configuration and coefficients loaded");
       lnk_cycles(300);
+      expect_stopped(1, "after the coefficients");
 
       // align
       start_strobes();
@@ -1370,7 +1444,7 @@ package cpri_dfr_tb_pkg;
         id = send_packet(PKT_WRITE, 16'(REG_COEF + 2 * ((phase + 17 * i) % PHASES) + 1), word[63:32], 0);
       end
       pulse_local_reset(16, 1, id);
-      wait_running(3 * frame_cycles_cfg);
+      reload_and_align(random_below(PHASES));
     endtask
 
     task run_link_rate(bit fast);
@@ -1438,6 +1512,7 @@ package cpri_dfr_tb_pkg;
     endtask
 
     task run_link_reset();
+      longint first_new_slot;
       longint start_edge;
       longint hyperframe;
       longint stale_words;
@@ -1445,9 +1520,9 @@ package cpri_dfr_tb_pkg;
       bring_up(1, 0);
       run_local(1500);
 
-      // swap in a permuted map, then leave a different shadow map behind
+      // Swap in a permuted map that leaves carrier 2 out, then leave a different shadow map behind
       for (int k = 0; k < SLOTS; k++)
-        reg_write(16'(REG_MAP_SHADOW + k), 32'({3'((5 * (k / 8) + 2) % 8), 3'((3 * k + 5) % 8)}));
+        reg_write(16'(REG_MAP_SHADOW + k), 32'({3'((5 * (k / 8) + 2) % 8), 3'((3 * k + 5) % 8 == 2 ? 3 : (3 * k + 5) % 8)}));
       reg_write(REG_MAP_SWAP, 1);
       wait_queue_empty();
       lnk_cycles(2 * BF_CYCLES);
@@ -1478,6 +1553,7 @@ package cpri_dfr_tb_pkg;
       stop_from = loc_edges;
       stop_until = loc_edges + latency + 16;
       stop_armed = 1;
+      forget_samples();
       strobe_on = 0;
       regs.reset_link();
       enable_versions.push_back('{64'hFF, -1, loc_edges});
@@ -1503,6 +1579,7 @@ package cpri_dfr_tb_pkg;
       expect_read(REG_READ_OFFSET, 0, '1, "READ_OFFSET after link reset");
       expect_read(REG_FRAME_CYCLES, FRAME_CYCLES_RESET, '1, "FRAME_CYCLES after link reset");
       check_maps("after the link reset");
+      expect_stopped(1, "after the link reset");
       expect_sticky(0);
       check_link_status((hyperframe + 1) * HF_FRAMES);
       check_rx_time();
@@ -1514,7 +1591,11 @@ package cpri_dfr_tb_pkg;
       lnk_cycles(300);
       resume_strobes(1);
       wait_running(2 * frame_cycles_cfg);
+      first_new_slot = slots_checked;
       run_local(2500);
+      note($sformatf("%0d slots after the link reset, every carrier on samples sent after it", slots_checked - first_new_slot));
+      if (slots_checked - first_new_slot < 500)
+        fail($sformatf("only %0d slots checked after the link reset", slots_checked - first_new_slot));
       expect_sticky(0);
       expect_read(REG_CRC_ERRORS, 0, '1, "CRC_ERRORS");
     endtask
@@ -1541,9 +1622,21 @@ package cpri_dfr_tb_pkg;
       vif.loc_rst_n = 1;
       release_edge = loc_edges + 1;
       reset_to[reset_to.size() - 1] = release_edge;
-      align_from = release_edge + 3;
-      align_until = release_edge + 330;
+      align_from = NEVER;
+      align_until = NEVER;
       note($sformatf("local reset released at local edge %0d with a strobe in that cycle", release_edge));
+    endtask
+
+    // Load every phase after a local reset and align at the first frame point after the last one lands
+    task reload_and_align(int first_phase);
+      int last;
+      note("loading every coefficient phase again");
+      load_coefficients(first_phase);
+      last = packets.size() - 1;
+      wait_sent(last);
+      align_from = packets[last].loc_edge - read_offset_cfg;
+      align_until = settle_edge(packets[last].loc_edge);
+      wait_running(3 * frame_cycles_cfg);
     endtask
 
     task run_local_reset();
@@ -1554,22 +1647,33 @@ package cpri_dfr_tb_pkg;
       // reset in traffic with a carrier disabled during it
       id = send_packet(PKT_WRITE, REG_CARRIER_ENABLE, 32'hF7, 0);
       pulse_local_reset(16, 1, id);
-      wait_running(3 * frame_cycles_cfg);
+      reload_and_align(32);
       run_local(2500);
       expect_sticky(7'h04);
       reg_write(REG_STICKY, 32'h7F);
       check_local_status();
       expect_read(REG_CARRIER_ENABLE, 32'hF7, '1, "CARRIER_ENABLE");
 
-      // reset while coefficients load, just after phase 0 was written
+      // Reset while coefficients load, after phase 20 was sent, and let the load finish. Phases 0 to 19
+      // stay unwritten since the reset, so the read side must not align across the next strobes.
       reg_write(REG_CARRIER_ENABLE, 32'hFF);
       load_coefficients(0);
-      id = packets.size() - 2 * PHASES + 1;
+      id = packets.size() - 2 * PHASES + 2 * 20 + 1;
       wait_sent(id);
       lnk_cycles(2);
       pulse_local_reset(12, 0, 0);
-      wait_running(3 * frame_cycles_cfg);
       wait_queue_empty();
+      loc_cycles(2 * frame_cycles_cfg + 400);
+      if (running)
+        fail("the read side aligned with coefficient phases missing since the local reset");
+      expect_stopped(0, "with phases 0 to 19 missing");
+      loc_cycles(frame_cycles_cfg);
+      if (running)
+        fail("the read side aligned with coefficient phases missing since the local reset");
+
+      // End the reload with phase 19, far from the phases used right after the alignment
+      reload_and_align(20);
+      check_local_status();
       run_local(2500);
       expect_sticky(7'h04);
       final_counters();
@@ -1700,13 +1804,36 @@ package cpri_dfr_tb_pkg;
       final_counters();
     endtask
 
-    task run_map_swap();
-      int sigma[CARRIERS];
-      int order[SAMPLES_PER_FRAME];
-      bit [5:0] entry0;
-      bit [5:0] entry1;
-      bit conflict_expected;
+    // Write the shadow entries that differ from a map, then swap
+    task swap_map(slot_map_t map, string name);
+      for (int k = 0; k < SLOTS; k++)
+        if (map[k] != regs.map_shadow[k])
+          reg_write(16'(REG_MAP_SHADOW + k), 32'(map[k]));
+      reg_write(REG_MAP_SWAP, 1);
+      note($sformatf("swapping to %s", name));
+      wait_queue_empty();
+    endtask
+
+    // Check a map against the wait register model in this run's K28.5 lane
+    function void check_map_plan(slot_map_t map, string name, bit lane0_pairs, bit lane_pairs, bit lane_drops);
+      int waits;
+      int drops;
       bit [SLOTS-1:0] written;
+      written = cpri_dfr_model::slots_written(map, k28_lane, waits, drops);
+      note($sformatf("%s: %0d samples wait and %0d are dropped with K28.5 in lane %0d", name, waits, drops, k28_lane));
+      if (cpri_dfr_model::same_cycle_pair(map, 0) != lane0_pairs)
+        fail($sformatf("%s %s two slots of one carrier in one cycle in lane 0", name, lane0_pairs ? "lacks" : "has"));
+      if (cpri_dfr_model::same_cycle_pair(map, k28_lane) != lane_pairs)
+        fail($sformatf("%s %s two slots of one carrier in one cycle in lane %0d", name, lane_pairs ? "lacks" : "has",
+                       k28_lane));
+      if ((drops > 0) != lane_drops)
+        fail($sformatf("%s drops %0d samples in lane %0d", name, drops, k28_lane));
+    endfunction
+
+    task run_map_swap();
+      int pair_carriers[SLOTS];
+      int order[SAMPLES_PER_FRAME];
+      int seen[CARRIERS];
       slot_map_t map;
       bring_up(7, 0);
       run_local(1000);
@@ -1717,18 +1844,18 @@ package cpri_dfr_tb_pkg;
       wait_queue_empty();
       run_local(500);
 
-      // a permuted map with no conflict, swapped in traffic
-      for (int c = 0; c < CARRIERS; c++)
-        sigma[c] = (3 * c + 5) % CARRIERS;
+      // Slots 0 and 1, 7 and 8, 18 and 19 and five more pairs complete in one cycle in lane 7 but not in lane 0
+      pair_carriers = '{3, 3, 2, 5, 7, 7, 5, 6, 6, 7, 1, 0, 6, 1, 5, 3, 0, 6, 7, 7, 4, 3, 5, 2, 3, 0, 0, 7, 4, 3, 4, 0,
+                        6, 6, 3, 1, 7, 2, 7, 6, 6, 1, 0, 4, 5, 0, 3, 2, 2, 1, 5, 5, 4, 2, 1, 0, 4, 1, 1, 4, 2, 5, 4, 2};
       for (int i = 0; i < SAMPLES_PER_FRAME; i++)
         order[i] = (5 * i + 2) % SAMPLES_PER_FRAME;
+      seen = '{default: 0};
       for (int k = 0; k < SLOTS; k++) begin
-        map[k] = {3'(order[k / 8]), 3'(sigma[k % 8])};
-        reg_write(16'(REG_MAP_SHADOW + k), 32'(map[k]));
+        map[k] = {3'(order[seen[pair_carriers[k]]]), 3'(pair_carriers[k])};
+        seen[pair_carriers[k]]++;
       end
-      reg_write(REG_MAP_SWAP, 1);
-      note("swapping to a permuted map");
-      wait_queue_empty();
+      check_map_plan(map, "the map with slot pairs", 0, 1, 0);
+      swap_map(map, "a map with slot pairs");
 
       // Read the pending bit two basic frames later, because within the next frame either value is allowed
       lnk_cycles(2 * BF_CYCLES);
@@ -1738,28 +1865,38 @@ package cpri_dfr_tb_pkg;
       run_local(2500);
       expect_sticky(0);
 
-      // two slots of one link cycle naming one carrier
-      entry0 = map[0];
-      entry1 = map[1];
-      map[1] = {entry1[5:3], entry0[2:0]};
-      written = cpri_dfr_model::slots_written(map, k28_lane, conflict_expected);
-      if (!conflict_expected)
-        fail("slots 0 and 1 do not complete in one link cycle for this lane");
-      note($sformatf("%0d slots dropped under the conflicting map", SLOTS - $countones(written)));
-      reg_write(REG_MAP_SHADOW + 1, 32'(map[1]));
-      reg_write(REG_MAP_SWAP, 1);
-      note("swapping to a map with a conflict");
-      wait_queue_empty();
+      // Three slots of carrier 6 in the cycle of slots 5 to 8 drop slot 8, whose address is then filled with 0.
+      // Slots 35 and 36 follow the waiting slot 33, so slot 36 is dropped too, but slot 62 writes its address.
+      {map[6], map[12]} = {map[12], map[6]};
+      {map[35], map[17]} = {map[17], map[35]};
+      {map[36], map[39]} = {map[39], map[36]};
+      map[62] = map[36];
+      check_map_plan(map, "the map with dropped slots", 1, 1, 1);
+      swap_map(map, "a map with dropped slots");
       run_local(2500);
       expect_sticky(7'h02);
 
+      // Carrier 5 left out, its slots naming carrier 1 again, and index 2 of carrier 3 left out
+      for (int k = 0; k < SLOTS; k++)
+        map[k] = (k % 8 == 5) ? 6'(8 * (k / 8) + 1) : 6'(k);
+      map[19] = 6'(8 * 4 + 3);
+      check_map_plan(map, "the map without carrier 5", 0, 0, 0);
+      swap_map(map, "a map without carrier 5");
+      lnk_cycles(2 * BF_CYCLES);
+      reg_write(REG_STICKY, 32'h7F);
+      zero_carrier = 5;
+      run_local(2500);
+      expect_read(REG_CARRIER_ENABLE, 32'hFF, '1, "CARRIER_ENABLE with carrier 5 left out");
+      note($sformatf("carrier 5 gave 0 in %0d slots after its removal", zero_slots));
+      if (zero_slots < 200)
+        fail($sformatf("carrier 5 gave 0 in only %0d slots after it left the map", zero_slots));
+      zero_carrier = -1;
+      expect_sticky(0);
+
       // back to the default map
       for (int k = 0; k < SLOTS; k++)
-        reg_write(16'(REG_MAP_SHADOW + k), 32'(k));
-      reg_write(REG_MAP_SWAP, 1);
-      wait_queue_empty();
-      lnk_cycles(64);
-      reg_write(REG_STICKY, 32'h7F);
+        map[k] = 6'(k);
+      swap_map(map, "the default map");
       run_local(1500);
       expect_sticky(0);
       final_counters();
@@ -1811,28 +1948,89 @@ package cpri_dfr_tb_pkg;
       final_counters();
     endtask
 
-    task run_offset();
+    // Read LOCAL_STATUS twice a frame and check that the fill holds its level from the alignment
+    task hold_fill(int frames, string name, output int level);
+      int low;
+      int high;
+      longint first_sof;
+      first_sof = sof_count;
+      low = 1023;
+      high = 0;
+      for (int i = 0; i < 2 * frames; i++) begin
+        loc_cycles(frame_cycles_cfg / 2 - 200);
+        check_local_status();
+        if (last_fill < low)
+          low = last_fill;
+        if (last_fill > high)
+          high = last_fill;
+      end
+      level = (low + high) / 2;
+      note($sformatf("%s: reference fill %0d to %0d over %0d frames, %0d at alignment by the samples sent", name,
+                     low, high, frames, fill_start));
+      if (high - low > 4)
+        fail($sformatf("%s: reference fill moved from %0d to %0d, more than 2 either side of its target", name,
+                       low, high));
+      if (level - fill_start > 8 || fill_start - level > 8)
+        fail($sformatf("%s: reference fill %0d, but the samples sent put it at %0d at alignment", name, level,
+                       fill_start));
+      if (sof_count - first_sof < frames - 1)
+        fail($sformatf("%s: %0d smp_sof in %0d frames", name, sof_count - first_sof, frames));
+    endtask
 
-      // Align with an even READ_OFFSET above 4096, in frames longer than the offset
+    // Change READ_OFFSET between a frame point and the next strobe, which then moves the frame point
+    task change_read_offset(int value);
+      longint strobe;
+      int id;
+      strobe = strobe_next;
+      wait_local_edge(strobe - frame_cycles_cfg + read_offset_cfg + latency + 8);
+      id = send_packet(PKT_WRITE, REG_READ_OFFSET, 32'(value), 0);
+      wait_sent(id);
+      if (settle_edge(packets[id].loc_edge) > strobe - 8)
+        fail($sformatf("READ_OFFSET write at local edge %0d may land after the strobe at %0d",
+                       packets[id].loc_edge, strobe));
+      wait_local_edge(settle_edge(packets[id].loc_edge));
+      note($sformatf("READ_OFFSET %0d from the strobe at local edge %0d", value, strobe));
+      read_offset_cfg = value;
+    endtask
+
+    task run_offset();
+      int level[3];
+
+      // Align with an even READ_OFFSET above 4096, in frames longer than the offset, near the buffer's start
       offset_choice = 16'h1136;
       frame_choice = 6144;
+      start_position = 40;
       bring_up(2, 0);
-      run_local(3 * frame_cycles_cfg);
-      check_local_status();
+      run_local(2000);
       expect_sticky(0);
 
-      // Let the flywheel run alone for longer than the 16-bit offset range, which 6144 does not divide
+      // Let the flywheel run alone for longer than the 16-bit offset range, which 6144 does not divide, and
+      // watch the fill meanwhile
       note("leaving out eleven frame strobes");
       strobe_skip = 11;
-      while (strobe_skip > 0)
-        loc_cycles(1000);
+      hold_fill(11, "offset_4406", level[0]);
       wait_local_edge(strobe_next + read_offset_cfg + 300);
       expect_sticky(7'h10);
       if (missing_seen != 11)
         fail($sformatf("%0d flywheel frame points in the model, expected 11", missing_seen));
       reg_write(REG_STICKY, 32'h7F);
-      run_local(frame_cycles_cfg + 1000);
-      check_local_status();
+      run_local(1000);
+      expect_sticky(0);
+
+      // Move the frame point twice with READ_OFFSET, and each slip aligns with its own fill as the target
+      change_read_offset(5046);
+      wait_local_edge(strobe_next + read_offset_cfg + 300);
+      expect_sticky(7'h18);
+      reg_write(REG_STICKY, 32'h7F);
+      hold_fill(2, "offset_5046", level[1]);
+      change_read_offset(6046);
+      wait_local_edge(strobe_next + read_offset_cfg + 300);
+      expect_sticky(7'h18);
+      reg_write(REG_STICKY, 32'h7F);
+      hold_fill(2, "offset_6046", level[2]);
+      if (level[1] - level[0] < 100 || level[2] - level[1] < 100)
+        fail($sformatf("fill levels %0d, %0d and %0d are too close to tell the loop's target", level[0], level[1],
+                       level[2]));
       expect_sticky(0);
       final_counters();
     endtask
@@ -1887,6 +2085,7 @@ package cpri_dfr_tb_pkg;
         @(negedge vif.lnk_clk);
         link_drive();
         link_monitor();
+        settle_frames();
       end
     endtask
 
@@ -1926,6 +2125,8 @@ package cpri_dfr_tb_pkg;
         lnk_period_ns = period_ns / 1.001;
       if (test_name == "link_slow")
         lnk_period_ns = period_ns * 1.001;
+      if (test_name == "offset")
+        lnk_period_ns = period_ns * 1.0004;
       note($sformatf("run %s, seed %0d, local period %0.4f ns, link period %0.5f ns", test_name, seed, period_ns,
                      lnk_period_ns));
       fork

@@ -16,7 +16,7 @@
  
    typedef byte unsigned control_word_t[CW_BYTES];
    typedef byte unsigned frame_bytes_t[BF_BYTES];
-@@ -182,6 +184,23 @@
+@@ -209,6 +211,23 @@
        return int'(acc);
      endfunction
  
@@ -40,7 +40,7 @@
    endclass
  
    // Link-side register file as seen through packets
-@@ -199,6 +218,7 @@
+@@ -226,6 +245,7 @@
      bit [20:0] frame_cycles;
      bit [3:0] loop_kp;
      bit [3:0] loop_ki;
@@ -48,7 +48,7 @@
      bit [31:0] coef_low;
      bit coef_written;
      int coef_phase;
-@@ -224,6 +244,8 @@
+@@ -251,6 +271,8 @@
        frame_cycles = FRAME_CYCLES_RESET[20:0];
        loop_kp = LOOP_GAIN_RESET[3:0];
        loop_ki = LOOP_GAIN_RESET[11:8];
@@ -57,7 +57,7 @@
        coef_low = 0;
        coef_written = 0;
      endfunction
-@@ -268,6 +290,8 @@
+@@ -295,6 +317,8 @@
            coef_word = {data, coef_low};
          end
        end
@@ -66,7 +66,7 @@
        else begin
          case (int'(address))
            REG_CRC_ERRORS: crc_errors = 0;
-@@ -286,12 +310,19 @@
+@@ -313,12 +337,19 @@
        end
      endfunction
  
@@ -86,7 +86,7 @@
        if (address >= REG_COEF && address < REG_COEF + 2 * PHASES)
          return 1;
        case (int'(address))
-@@ -306,6 +337,8 @@
+@@ -333,6 +364,8 @@
          return 32'(map_shadow[address - REG_MAP_SHADOW]);
        if (address >= REG_MAP_ACTIVE && address < REG_MAP_ACTIVE + SLOTS)
          return 32'(map_active[address - REG_MAP_ACTIVE]);
@@ -97,7 +97,7 @@
          REG_CRC_ERRORS: return 32'(crc_errors);
 --- a/tb/cpri_dfr_tb_pkg.sv
 +++ b/tb/cpri_dfr_tb_pkg.sv
-@@ -116,6 +116,7 @@
+@@ -130,6 +130,7 @@
      // coefficient words and carrier enables with the time their packet was taken
      version_t coef_versions[PHASES][$];
      version_t enable_versions[$];
@@ -105,7 +105,7 @@
  
      // reset intervals in local edges
      longint reset_from[$];
-@@ -188,6 +189,8 @@
+@@ -202,6 +203,8 @@
          coef_versions[regs.coef_phase].push_back('{regs.coef_word, id, 0});
        if (packets[id].kind == PKT_WRITE && !packets[id].corrupt && packets[id].address == REG_CARRIER_ENABLE)
          enable_versions.push_back('{64'(packets[id].data[7:0]), id, 0});
@@ -114,16 +114,16 @@
        packets[id].frame = frame;
      endfunction
  
-@@ -505,6 +508,8 @@
+@@ -557,6 +560,8 @@
      longint latency_min = NEVER;
      longint latency_max = -1;
      bit [PHASES-1:0] phases_used = '0;
 +    longint gain_halves = 0;
 +    longint gain_saturated = 0;
- 
-     function int s16(bit [15:0] value);
-       return int'($signed(value));
-@@ -582,6 +587,37 @@
+     int zero_carrier = -1;
+     int last_fill = -1;
+     longint zero_slots = 0;
+@@ -637,6 +642,37 @@
        return 1;
      endfunction
  
@@ -161,7 +161,7 @@
      function bit slot_fits(longint base, longint n, int p);
        for (int lane = 0; lane < 2; lane++) begin
          bit lane_ok;
-@@ -603,7 +639,7 @@
+@@ -658,7 +694,7 @@
                ok = 0;
                break;
              end
@@ -170,7 +170,7 @@
              if (slot_status[c] == CARRIER_EITHER)
                match = match || (got_i[c] == 0 && got_q[c] == 0);
              ok = match;
-@@ -1405,6 +1441,8 @@
+@@ -1557,6 +1593,8 @@
        strobe_on = 0;
        regs.reset_link();
        enable_versions.push_back('{64'hFF, -1, loc_edges});
@@ -179,7 +179,7 @@
        note($sformatf("link reset until the K28.5 at link edge %0d", start_edge));
        count = lock_count;
        while (lnk_edges < start_edge - 1)
-@@ -1711,6 +1749,47 @@
+@@ -2035,6 +2073,47 @@
        final_counters();
      endtask
  
@@ -227,7 +227,7 @@
      // Start and finish
  
      function void finish_run();
-@@ -1793,6 +1872,8 @@
+@@ -2118,6 +2197,8 @@
            hist_tag[c][i] = -1;
        regs = new(0, 0);
        enable_versions.push_back('{64'hFF, -1, 0});
@@ -236,7 +236,7 @@
  
        // choose the link clock
        lnk_period_ns = period_ns * 1.000003;
-@@ -1830,6 +1911,7 @@
+@@ -2157,6 +2238,7 @@
          "map_swap": run_map_swap();
          "strobe": run_strobe();
          "offset": run_offset();
