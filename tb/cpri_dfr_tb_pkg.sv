@@ -548,6 +548,7 @@ package cpri_dfr_tb_pkg;
     track_t tracks[$];
     int data_epoch = -1;
     bit data_lost = 0;
+    bit unchecked_epochs[int];
     longint fill_start = 0;
     longint fill_last = 0;
     longint fill_deviation = 0;
@@ -716,6 +717,13 @@ package cpri_dfr_tb_pkg;
       longint fill;
 
       first = (slot_epoch != data_epoch);
+
+      // Reads and writes may meet while the fill is out of its normal range
+      if (unchecked_epochs.exists(slot_epoch)) begin
+        data_epoch = slot_epoch;
+        data_lost = 1;
+        return;
+      end
       if (first) begin
         data_epoch = slot_epoch;
         data_lost = 0;
@@ -1195,9 +1203,9 @@ package cpri_dfr_tb_pkg;
       return word;
     endfunction
 
-    // Queue a coefficient load, first phase first
-    task load_coefficients(int first_phase);
-      for (int i = 0; i < PHASES; i++) begin
+    // Queue a coefficient load of some phases, first phase first
+    task load_phases(int first_phase, int count);
+      for (int i = 0; i < count; i++) begin
         int p;
         bit [63:0] word;
         p = (first_phase + i) % PHASES;
@@ -1205,6 +1213,10 @@ package cpri_dfr_tb_pkg;
         reg_write(16'(REG_COEF + 2 * p), word[31:0]);
         reg_write(16'(REG_COEF + 2 * p + 1), word[63:32]);
       end
+    endtask
+
+    task load_coefficients(int first_phase);
+      load_phases(first_phase, PHASES);
     endtask
 
     // Run steps
@@ -1431,6 +1443,95 @@ package cpri_dfr_tb_pkg;
       $display("FIGURE samples_per_kcycle %0d", (2000 * count_valid + count_cycles / 2) / count_cycles);
     endtask
 
+    // Middle of three reads of the reference fill
+    task measure_fill(output int level);
+      int values[3];
+      bit [31:0] data;
+      for (int i = 0; i < 3; i++) begin
+        reg_read(REG_LOCAL_STATUS, data);
+        values[i] = data[9:0];
+      end
+      values.sort();
+      level = values[1];
+    endtask
+
+    // Move the frame point with READ_OFFSET until the loop holds the reference fill at a level. A shift
+    // moves the frame point by that many cycles within a write pointer step first.
+    task move_fill(int level, bit normal, int shift = 0);
+      int fill;
+      int offset;
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        measure_fill(fill);
+        if (fill == level && (attempt > 0 || shift == 0))
+          break;
+        if (attempt == 3) begin
+          fail($sformatf("reference fill %0d after three moves towards %0d", fill, level));
+          break;
+        end
+        offset = read_offset_cfg + 4 * ((level - fill + 256 + 2 * BUF_DEPTH) % BUF_DEPTH - 256);
+        if (attempt == 0)
+          offset += shift;
+        while (offset < 0)
+          offset += frame_cycles_cfg;
+        offset = offset % frame_cycles_cfg;
+        if (offset > frame_cycles_cfg - 600) begin
+          fail($sformatf("no READ_OFFSET before the next strobe gives a fill of %0d", level));
+          break;
+        end
+        if (!normal)
+          unchecked_epochs[epoch + 1] = 1;
+        change_read_offset(offset);
+        wait_local_edge(strobe_next + read_offset_cfg + 300);
+      end
+      note($sformatf("reference fill held at %0d with READ_OFFSET %0d", fill, read_offset_cfg));
+    endtask
+
+    // Hold a fill out of the normal range for a frame and expect its sticky bit alone
+    task hold_bad_fill(int low, int high, int bit_number);
+      bit [31:0] data;
+      reg_write(REG_STICKY, 32'h7F);
+      for (int i = 0; i < 2; i++) begin
+        loc_cycles(frame_cycles_cfg / 2 - 200);
+        reg_read(REG_LOCAL_STATUS, data);
+        if (!data[16] || data[9:0] < low || data[9:0] > high)
+          fail($sformatf("LOCAL_STATUS %h, expected the read side running with a fill from %0d to %0d", data,
+                         low, high));
+      end
+      expect_sticky(7'(1 << bit_number));
+    endtask
+
+    // Hold the fill just inside and just outside each end of its normal range
+    task fill_limits();
+      int level;
+      int start;
+      measure_fill(start);
+
+      // Hold 10, two above the lowest normal fill, then 6 below the normal range
+      move_fill(10, 1);
+      reg_write(REG_STICKY, 32'h7F);
+      hold_fill(1, "fill_10", level);
+      expect_sticky(0);
+      move_fill(6, 0);
+      hold_bad_fill(0, 7, STICKY_FILL_UNDERFLOW);
+
+      // Hold 504, the highest normal fill, at which FILL_OVERFLOW must still stay 0, with the frame point
+      // in each cycle of a write pointer step
+      for (int shift = 0; shift < 4; shift++) begin
+        move_fill(504, 1, shift > 0);
+        reg_write(REG_STICKY, 32'h7F);
+        hold_fill(1, $sformatf("fill_504_%0d", shift), level);
+        expect_sticky(0);
+      end
+
+      // Hold 506 above the normal range, then return to the fill of the alignment
+      move_fill(506, 0);
+      hold_bad_fill(505, 767, STICKY_FILL_OVERFLOW);
+      move_fill(start, 1);
+      reg_write(REG_STICKY, 32'h7F);
+      hold_fill(1, "fill_back", level);
+      expect_sticky(0);
+    endtask
+
     // Write two coefficient words while the local domain is in reset, so that the second waits
     task coefficients_in_reset();
       int id;
@@ -1444,7 +1545,13 @@ package cpri_dfr_tb_pkg;
         id = send_packet(PKT_WRITE, 16'(REG_COEF + 2 * ((phase + 17 * i) % PHASES) + 1), word[63:32], 0);
       end
       pulse_local_reset(16, 1, id);
-      reload_and_align(random_below(PHASES));
+
+      // Reload every other phase, so that the read side aligns only if both words were written after the reset
+      note("loading the other 62 coefficient phases again");
+      for (int i = 1; i < PHASES; i++)
+        if (i != 17)
+          load_phases((phase + i) % PHASES, 1);
+      align_after_load();
     endtask
 
     task run_link_rate(bit fast);
@@ -1627,11 +1734,15 @@ package cpri_dfr_tb_pkg;
       note($sformatf("local reset released at local edge %0d with a strobe in that cycle", release_edge));
     endtask
 
-    // Load every phase after a local reset and align at the first frame point after the last one lands
-    task reload_and_align(int first_phase);
+    // Load phases after a local reset and align at the first frame point after the last one lands
+    task reload_and_align(int first_phase, int count = PHASES);
+      note($sformatf("loading %0d coefficient phases again", count));
+      load_phases(first_phase, count);
+      align_after_load();
+    endtask
+
+    task align_after_load();
       int last;
-      note("loading every coefficient phase again");
-      load_coefficients(first_phase);
       last = packets.size() - 1;
       wait_sent(last);
       align_from = packets[last].loc_edge - read_offset_cfg;
@@ -1671,8 +1782,17 @@ package cpri_dfr_tb_pkg;
       if (running)
         fail("the read side aligned with coefficient phases missing since the local reset");
 
-      // End the reload with phase 19, far from the phases used right after the alignment
-      reload_and_align(20);
+      // Reload phases 1 to 19, so that phase 0 alone has not been written since the reset
+      note("loading coefficient phases 1 to 19 again");
+      load_phases(1, 19);
+      wait_queue_empty();
+      loc_cycles(frame_cycles_cfg + 400);
+      if (running)
+        fail("the read side aligned with coefficient phase 0 missing since the local reset");
+      expect_stopped(0, "with phase 0 missing");
+
+      // Write phase 0 last, so that the read side aligns on it
+      reload_and_align(0, 1);
       check_local_status();
       run_local(2500);
       expect_sticky(7'h04);
@@ -1945,6 +2065,7 @@ package cpri_dfr_tb_pkg;
       // on time again
       run_local(2 * frame_cycles_cfg);
       expect_sticky(0);
+      fill_limits();
       final_counters();
     endtask
 

@@ -114,7 +114,7 @@
        packets[id].frame = frame;
      endfunction
  
-@@ -557,6 +560,8 @@
+@@ -558,6 +561,8 @@
      longint latency_min = NEVER;
      longint latency_max = -1;
      bit [PHASES-1:0] phases_used = '0;
@@ -123,7 +123,7 @@
      int zero_carrier = -1;
      int last_fill = -1;
      longint zero_slots = 0;
-@@ -637,6 +642,37 @@
+@@ -638,6 +643,37 @@
        return 1;
      endfunction
  
@@ -161,7 +161,7 @@
      function bit slot_fits(longint base, longint n, int p);
        for (int lane = 0; lane < 2; lane++) begin
          bit lane_ok;
-@@ -658,7 +694,7 @@
+@@ -659,7 +695,7 @@
                ok = 0;
                break;
              end
@@ -170,7 +170,7 @@
              if (slot_status[c] == CARRIER_EITHER)
                match = match || (got_i[c] == 0 && got_q[c] == 0);
              ok = match;
-@@ -1557,6 +1593,8 @@
+@@ -1664,6 +1700,8 @@
        strobe_on = 0;
        regs.reset_link();
        enable_versions.push_back('{64'hFF, -1, loc_edges});
@@ -179,7 +179,7 @@
        note($sformatf("link reset until the K28.5 at link edge %0d", start_edge));
        count = lock_count;
        while (lnk_edges < start_edge - 1)
-@@ -2035,6 +2073,47 @@
+@@ -2156,6 +2194,47 @@
        final_counters();
      endtask
  
@@ -227,7 +227,7 @@
      // Start and finish
  
      function void finish_run();
-@@ -2118,6 +2197,8 @@
+@@ -2239,6 +2318,8 @@
            hist_tag[c][i] = -1;
        regs = new(0, 0);
        enable_versions.push_back('{64'hFF, -1, 0});
@@ -236,7 +236,7 @@
  
        // choose the link clock
        lnk_period_ns = period_ns * 1.000003;
-@@ -2157,6 +2238,7 @@
+@@ -2278,6 +2359,7 @@
          "map_swap": run_map_swap();
          "strobe": run_strobe();
          "offset": run_offset();
