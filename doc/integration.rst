@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``cpri_dfr`` is one flat hard block of 2394 x 1596 um in IHP SG13G2. It takes
+``cpri_dfr`` is one flat hard block of 2410.5 x 1607 um in IHP SG13G2. It takes
 the CPRI downlink from the SerDes on its west edge, returns register reads to
 the uplink framer on its north edge and hands time-aligned samples to the
 up-converter on its east edge. The frame strobe, the local clock and the test
@@ -25,19 +25,19 @@ range in the order listed.
      - Clock
    * - ``lnk_clk``
      - west
-     - y 1560
+     - y 1571
      -
    * - ``lnk_rst_n``
      - west
-     - y 1540
+     - y 1552
      - asynchronous
    * - ``lnk_data[0:63]``, then ``lnk_kflag[0:7]``
      - west
-     - y 485 to 1424
+     - y 488 to 1434
      - ``lnk_clk``
    * - ``scan_in[k]``, ``scan_out[k]`` for k 0 to 6, in pairs
      - west
-     - y 140 to 406
+     - y 140 to 409
      - ``lnk_clk``
    * - ``ulk_rd_data[0:31]``, ``ulk_rd_valid``, ``ulk_rd_ready``,
        ``ulk_hf_strobe``, ``ulk_lof``
@@ -47,7 +47,7 @@ range in the order listed.
    * - ``smp_valid``, ``smp_sof``, ``smp_slot``, ``smp_i0``, ``smp_q0``,
        ``smp_i1``, ``smp_q1``
      - east
-     - y 598 to 998
+     - y 603 to 1003
      - ``loc_clk``
    * - ``loc_clk``
      - south
@@ -64,7 +64,7 @@ range in the order listed.
      - ``loc_clk`` (chains)
    * - ``frm_strobe``
      - south
-     - x 2157
+     - x 2165
      - ``loc_clk``
 
 Clocks and resets

@@ -406,8 +406,10 @@ Outline
 ^^^^^^^
 
 The outline is derived from the final revision, because both revisions share
-it. It is fixed at RTL freeze from the final revision's netlist at 54%
-utilization.
+it. It was first fixed at RTL freeze from the final revision's netlist at 54%
+utilization, and derived again from the measured areas when the second
+design review added the wait registers, the zero fill and the coefficient
+load mask.
 
 .. list-table::
    :header-rows: 1
@@ -418,21 +420,20 @@ utilization.
      - 685.49 x 219.77 um, 1.205 mm2 in all
    * - coefficient memory, 2 placed
      - 784.48 x 64.36 um, 0.101 mm2 in all
-   * - standard cells of the final revision, estimate
-     - 0.69 mm2
+   * - standard cells of the final revision after scan replacement
+     - 0.720 mm2
    * - core at 54%
-     - (0.69 + 1.306) / 0.54 = 3.70 mm2
-   * - die at 3:2 with about 15 um between die and core
-     - 2394 x 1596 um
-   * - core as set, 4925 sites of 0.48 um by 414 rows of 3.78 um
-     - 2364.00 x 1564.92 um (3.699 mm2), from (15.36, 15.12)
+     - (0.720 + 1.306) / 0.54 = 3.752 mm2
+   * - die at 3:2 with about 15.5 um between die and core
+     - 2410.5 x 1607 um
+   * - core as set, 4957 sites of 0.48 um by 417 rows of 3.78 um
+     - 2379.36 x 1576.26 um (3.750 mm2), from (15.36, 15.12)
 
 Utilization is the standard-cell area plus the macro area over the core
 area, counted on the synthesized netlist after scan replacement, as the
 floorplan command and the sign-off command count it. Scan replacement swaps
-each flop for its scan twin (48.99 to 63.50 um2), which adds about 93,000
-um2 to the base and 98,000 um2 to the final revision. The macros alone fill
-35.3% of the core.
+each flop for its scan twin (48.99 to 63.50 um2). The macros alone fill
+34.8% of the core.
 
 .. list-table::
    :header-rows: 1
@@ -441,37 +442,35 @@ um2 to the base and 98,000 um2 to the final revision. The macros alone fill
      - Base
      - Final
    * - cells, macros included
-     - 30,191
-     - 33,057
+     - 32,339
+     - 35,283
    * - standard-cell area as synthesized (um2)
-     - 543,177
-     - 585,237
-   * - standard-cell area after scan replacement (um2)
-     - 636,524
-     - 683,780
+     - 574,477
+     - 617,157
+   * - added by scan replacement (um2)
+     - 97,716
+     - 102,913
    * - total counted by the floorplan (um2)
-     - 1,942,704
-     - 1,989,960
-   * - utilization of the 3.699 mm2 core
-     - 52.5%
-     - 53.8%
+     - 1,978,373
+     - 2,026,249
+   * - utilization of the 3.750 mm2 core
+     - 52.8%
+     - 54.0%
 
-At exactly 54% the final revision needs 1,989,960 / 0.54 = 3,685,111 um2 of
-core. At 3:2 with 15 um margins, (1.5 H - 30)(H - 30) = 3,685,111 gives a
-die of 2388.6 x 1592.4 um, which rounds to whole sites and rows as 2391 x
-1594 um. The flow keeps the 2394 x 1596 um die, 3 um wider and 2 um taller,
-on which the final revision reads 53.8% (54% to the nearest point) and the
-base 52.5%. The exact outline would move every band by less than 4 um, so
-the layouts already made on 2394 x 1596 um were kept. Tree, hold and
-repair cells put the routed figure higher, and the sign-off report gives
-it.
+At exactly 54% the final revision needs 2,026,249 / 0.54 = 3,752,313 um2 of
+core. At 3:2 with margins of about 15 um, whole sites and rows give a core
+of 4957 sites by 417 rows (3,750,470 um2), on which the final revision reads
+54.0% and the base 52.8%. The first outline, 2394 x 1596 um, read 53.8% for
+the final revision before the review changes and 54.8% after them. Tree,
+hold and repair cells put the routed figure higher, and the sign-off report
+gives it.
 
 Bands
 ^^^^^
 
 The buffers stand in two columns and four rows. Rows are paired back to back
 with a 30 um gap, so every pin edge faces a channel. The core height less
-four buffer rows and two gaps leaves 625.84 um of channel, which is divided
+four buffer rows and two gaps leaves 637.18 um of channel, which is divided
 170 : 270 : 170 among the south, middle and north channels. The middle
 channel is widest because it serves the pin edges of four buffers. Each row
 is then snapped to the cell rows, and the upper row of each pair to the next
@@ -485,36 +484,36 @@ coordinates.
      - y (um)
      - Contents
    * - south channel
-     - 15.12 to 189.00
+     - 15.12 to 192.78
      - pins of buffers 6 and 7, coefficient memory 1 at the core edge under
        the east column (mirrored, pins up)
    * - row 4
-     - 189.00 to 408.77
+     - 192.78 to 412.55
      - buffers 6 and 7, R0, pins down
    * - gap
-     - 408.77 to 438.90
+     - 412.55 to 442.68
      - kept free of logic
    * - row 3
-     - 438.90 to 658.67
+     - 442.68 to 662.45
      - buffers 4 and 5, MX, pins up
    * - middle channel
-     - 658.67 to 937.44
+     - 662.45 to 945.00
      - pins of buffers 2 to 5
    * - row 2
-     - 937.44 to 1157.21
+     - 945.00 to 1164.77
      - buffers 2 and 3, R0, pins down
    * - gap
-     - 1157.21 to 1187.34
+     - 1164.77 to 1194.90
      - kept free of logic
    * - row 1
-     - 1187.34 to 1407.11
+     - 1194.90 to 1414.67
      - buffers 0 and 1, MX, pins up
    * - north channel
-     - 1407.11 to 1580.04
+     - 1414.67 to 1591.38
      - pins of buffers 0 and 1, coefficient memory 0 at the core edge over
        the east column (R0, pins down)
 
-The coefficient memories narrow the outer channels to about 109 um under and
+The coefficient memories narrow the outer channels to about 112 um under and
 over the east column.
 
 .. list-table::
@@ -536,7 +535,7 @@ over the east column.
      - 1151.04 to 1836.53
      - buffers 1, 3, 5 and 7, coefficient memories
    * - east strip
-     - 1836.53 to 2379.36
+     - 1836.53 to 2394.72
      - read control, lane 0 (north half), lane 1 (south half), output
        registers at the middle of the east edge
 
@@ -768,7 +767,7 @@ Static IR drop is held to 3% of the supply on each of VDD and VSS. The grid
 is fed where the chip's TopMetal2 straps will cross the TopMetal1 stripes.
 The straps are taken as horizontal, one per net every 150 um (VDD at y = 90 +
 150k um, VSS at y = 165 + 150k um), which is twice the TopMetal1 pitch, so no
-point of a stripe lies more than 75 um from a feed point. That gives 310
+point of a stripe lies more than 75 um from a feed point. That gives 341
 feed points on VDD and 320 on VSS, which ``scripts/feed_points.py`` writes
 from the routed DEF for the sign-off command. The static drop on the
 workload is 0.05% (runs: base routed), so the chip can space its straps much

@@ -25,10 +25,10 @@ export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(BUFFER_RAM)_typ_1p20V_25C.lib \
 export CORNERS = slow fast
 
 # Floorplan
-# Die 2394 x 1596 um (3:2). The core is snapped to 4925 sites of 0.48 um and
-# 414 rows of 3.78 um, about 15 um inside the die on every side.
-export DIE_AREA = 0 0 2394 1596
-export CORE_AREA = 15.36 15.12 2379.36 1580.04
+# Die 2410.5 x 1607 um (3:2). The core is snapped to 4957 sites of 0.48 um and
+# 417 rows of 3.78 um, about 15.5 um inside the die on every side.
+export DIE_AREA = 0 0 2410.5 1607
+export CORE_AREA = 15.36 15.12 2394.72 1591.38
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
