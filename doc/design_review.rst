@@ -114,3 +114,68 @@ to the plan, and the test or run that covers it. Bench runs are named by their
      - Die derived from the 3.70 mm2 core plus margins; 54% is the synthesized
        figure, the routed one is reported beside it.
      - The utilization figure of both revisions, synthesized and routed.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements worked five more cases
+through it. Each is listed with its outcome on the design as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-14
+     - The K28.5 lane moves every slot's end by up to 7 bytes. Two slots of
+       one carrier that complete in different cycles with K28.5 in lane 0 can
+       complete in one cycle after a relock in another lane. The buffer has
+       one write port, so one sample was dropped in every basic frame.
+     - serious
+     - Each carrier's write stage has a one-sample wait register. A waiting
+       sample is written one cycle later (8 link cycles, the limit). A map
+       with no two slots of one carrier in one cycle in lane 0 loses nothing
+       in any lane.
+     - Bench run ``map_swap`` (lane-shifted close map checked sample by
+       sample, over-full map sets ``MAP_CONFLICT``); write-latency test with
+       a close map in all eight lanes.
+   * - DR-15
+     - A carrier that software leaves out of the slot map kept its old 512
+       samples, which were read out again every 16.7 us as valid samples.
+     - serious
+     - Every address of a basic frame that no sample wrote is written with 0
+       after the frame's samples. A link reset returns the map to the
+       default, which names every carrier, so nothing is stale there.
+     - Bench run ``map_swap`` (removed carrier gives 0); bench run
+       ``link_reset`` (only new samples after the reset).
+   * - DR-16
+     - The loop's target fill was not stated. A fixed target such as half
+       the buffer would pull the delay away from ``READ_OFFSET``.
+     - minor
+     - Already specified as the fill at alignment, kept until the next
+       alignment. The plan now says so in the read control section too.
+     - Bench run ``offset`` (fill held at three offsets over a long run with
+       the link clock off frequency).
+   * - DR-17
+     - The local reset asserts asynchronously, so a coefficient write in
+       progress can land at a mixed address and damage a phase that the
+       control unit cannot send again.
+     - serious
+     - Read control keeps a mask of the phases written since the last local
+       reset and aligns only when all 64 are written (``LOCAL_STATUS`` bit
+       18). Coefficients are reloaded after every local reset.
+     - Bench run ``local_reset`` (no alignment until the full reload, then
+       samples checked against the new words).
+   * - DR-18
+     - The hand-built trunks' taps would differ by about 0.8 ns, more than
+       the 0.6 ns skew limit, with no step to balance them.
+     - serious
+     - Already handled: the hand-built trunk was dropped (DR-11) and the tree
+       builder builds the whole tree of each clock, macro clock pins
+       included.
+     - The insertion and skew script at both corners after routing
+       (``make signoff``), and the sign-off command's clock tree check.

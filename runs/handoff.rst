@@ -40,7 +40,11 @@ and a slow model with the ``smp_sof`` pin taken out gave
 
     FAIL  lib/bad_slow                 214 pins, layout 215 missing smp_sof
 
-The GDS check (top cell, outline, pin labels) was not tried on a bad GDS.
+and the base GDS with the ``frm_strobe`` pin label taken out gave
+
+::
+
+    FAIL  gds/pins                     216 labels and 280 pin shapes for 217 pins
 
 The typical-corner SPEF of the hand-off has the same total capacitance as the
 sign-off command's (435.5 pF). The slow and fast SPEFs scale resistance by
