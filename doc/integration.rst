@@ -96,7 +96,9 @@ domain*) gives the full rules.
      - ``smp_valid`` is 0 and the loop is cleared. The link side carries on,
        sends every local register again when the reset ends and sets
        ``LOCAL_RESET_SEEN``. Samples return at the next frame point after
-       that.
+       all 64 coefficient phases have been written again, so the software
+       must reload the coefficients after every local reset, as after
+       power-up (``LOCAL_STATUS`` bit 18 shows when the load is complete).
 
 Timing at the ports
 -------------------

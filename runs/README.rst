@@ -67,3 +67,33 @@ One row per run that decided something. Timing is at the slow corner
      - as above
      - as above
      - :doc:`make_signoff`
+   * - review changes, base, first outline
+     - GDS, full sign-off
+     - +0.674
+     - 0
+     - +0.075 (fast)
+     - not read
+     - 0
+     - 41,041
+     - 55.7%
+     - :doc:`second_review`
+   * - review changes, base, new outline
+     - GDS, full sign-off
+     - +0.657
+     - 0
+     - +0.030 (fast)
+     - not read
+     - 0
+     - 41,055
+     - 55.0%
+     - :doc:`second_review`
+   * - review changes, final, new outline
+     - GDS, full sign-off
+     - +0.551
+     - 0
+     - +0.053 (fast)
+     - not read
+     - 0
+     - 44,582
+     - 56.4%
+     - :doc:`second_review`

@@ -2,7 +2,8 @@ Hand-off views
 ==============
 
 ``make handoff`` and ``make final-handoff`` wrote every view of both
-revisions in 70 s and 73 s, and every check of the views passed.
+revisions, and every check of the views passed. The figures below are from
+the layouts on the 2410.5 x 1607 um outline (runs: second review).
 
 .. list-table::
    :header-rows: 1
@@ -11,20 +12,20 @@ revisions in 70 s and 73 s, and every check of the views passed.
      - Base
      - Final
    * - GDS
-     - 54.6 MB
-     - 58.0 MB
+     - 57.0 MB
+     - 60.5 MB
    * - LEF, pins
      - 217
      - 217
    * - netlist instances, without fill
-     - 39,184
-     - 42,361
+     - 41,065
+     - 44,592
    * - SPEF total capacitance, slow / typical / fast
-     - 483.4 / 435.5 / 387.6 pF
-     - 517.1 / 465.8 / 414.6 pF
+     - 492.1 / 443.3 / 394.6 pF
+     - 543.9 / 490.0 / 436.1 pF
    * - clock-to-output of the outputs, slow / typical / fast
-     - 2.175 to 3.655 / 1.395 to 2.283 / 0.957 to 1.534 ns
-     - nearest output 2.553 / 1.609 / 1.079 ns
+     - 2.229 to 4.342 / 1.409 to 2.631 / 0.945 to 1.699 ns
+     - 2.197 to 4.005 / 1.372 to 2.466 / 0.916 to 1.635 ns
 
 The checks were seen to fail on bad views: a LEF with the ``smp_valid`` pin
 taken out gave
@@ -47,7 +48,7 @@ and the base GDS with the ``frm_strobe`` pin label taken out gave
     FAIL  gds/pins                     216 labels and 280 pin shapes for 217 pins
 
 The typical-corner SPEF of the hand-off has the same total capacitance as the
-sign-off command's (435.5 pF). The slow and fast SPEFs scale resistance by
+sign-off command's (443.3 pF for the base, 490.0 pF for the final revision). The slow and fast SPEFs scale resistance by
 1.03 and 0.97 and capacitance by 1.11 and 0.89, the kit's spread of its own
 rule sets; sign-off scales capacitance only, by 1.12 and 0.88, so the two
 differ slightly. The models warn that exceptions with ``-through`` or ``-to``

@@ -54,3 +54,34 @@ In the control draw one survivor remains, ``overflow_now`` sampled in the
 wrong slot cycle. It shows only at the exact boundary of fill 504 against
 505, which the specification does not tie to a port cycle, so no check was
 written for it.
+
+Second review
+-------------
+
+The wait registers, the zero fill and the coefficient load mask changed the
+draw. The first whole run after them caught 26 of 30 and 17 of 20, with three
+new survivors in control logic. Each got a test from the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Test added
+     - Now
+   * - ``overflow_now`` computed in the wrong cycle of the slot
+     - run ``strobe``: the fill held at 10, 6, 504 (in each cycle of a
+       write-pointer step) and 506, with ``STICKY`` read exactly each time
+     - caught
+   * - the waiting coefficient word cleared without being sent
+     - run ``link_slow``: the two words written during a local reset are
+       left out of the reload, so the read side aligns only if both landed
+     - caught
+   * - the load mask set without an acknowledge
+     - run ``local_reset``: after the reset the reload leaves out phase 0,
+       and the read side must not align until phase 0 is written
+     - caught
+
+The base and the final revision then caught 26 of 30 and 20 of 20. The four
+survivors over all modules are the ones above. The test for the first
+survivor depends on the fill settling at exactly 504, which the loop does in
+these runs but the plan does not promise (runs: second review).

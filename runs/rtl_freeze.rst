@@ -38,3 +38,13 @@ a synchronizer's first stage without reset whose early rise nothing can see
 before the configuration is valid, the read side's running flag, which the
 frozen loop clears in the first edge of reset, and the write pointer's wrap
 bit, which alignment copies to the read pointer.
+
+Change after the freeze
+-----------------------
+
+The second design review found three faults in the frozen design (runs:
+second review). The wait registers, the zero fill and the coefficient load
+mask went into the base RTL, and the final revision's patch was rebased onto
+it. The outline was derived again from the larger final netlist and is now
+2410.5 x 1607 um, on which the final revision reads 54.0% and the base
+52.8%. Both revisions passed the whole sign-off command again afterwards.
