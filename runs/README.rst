@@ -97,3 +97,13 @@ One row per run that decided something. Timing is at the slow corner
      - 44,582
      - 56.4%
      - :doc:`second_review`
+   * - clean checkout after the review
+     - GDS of both, full sign-off of both
+     - +0.657 / +0.551
+     - 0
+     - +0.030 / +0.053 (fast)
+     - not read
+     - 0
+     - 41,055 / 44,582
+     - 55.0% / 56.4%
+     - :doc:`make_signoff`

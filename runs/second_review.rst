@@ -31,8 +31,8 @@ review table is in the design review (second review, DR-14 to DR-18).
        complete
      - fixed, coefficient load mask, ``LOCAL_STATUS`` bit 18
    * - hand-built trunk taps 0.8 ns apart (DR-18)
-     - passed: the trunk is not used, and the skew including macro clock
-       pins is 0.21 ns or less
+     - passed: the trunk is not used, and the clock report, macro clock
+       pins included, gives 0.37 ns of skew or less at the slow corner
      - already handled
 
 The loop-target check could not fail on the old design, so it was seen to
