@@ -95,3 +95,15 @@ max = 10
 figure = "read_latency_spread"
 value = "bench_max_read_latency_cycles - bench_min_read_latency_cycles"
 max = 0
+
+# Outline at RTL freeze: 2410.5 x 1607 um, 3:2, derived from the final
+# revision's synthesized netlist at 54% utilization; both revisions share it
+[[goal]]
+figure = "die_area_um2"
+max = 3873700
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.499
+max = 1.501
