@@ -59,8 +59,11 @@ $(NETLIST): $(FLOW_BUILD)/synth.sha256
 synth: $(NETLIST)
 
 # Floorplan, scan swap, macros, pins and grid
+# A revision that starts from the base's floorplan database names it in
+# FLOORPLAN_FROM, and its own stage replaces the stock one.
 FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth.sha256 $(NETLIST) $(SDC_FILE) $(FLOW_SDC_FILE) flow/config.mk flow/tracks.tcl \
-	flow/fastroute.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl flow/pdn_check.tcl tools/tools.mk
+	flow/fastroute.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl flow/pdn_check.tcl tools/tools.mk \
+	$(FLOORPLAN_FROM_INPUTS)
 
 $(FLOW_BUILD)/floorplan.sha256: $(NETLIST) FORCE
 	$(call input_hash,$@,$(FLOORPLAN_INPUTS),floorplan)
@@ -71,7 +74,7 @@ $(FLOW_BUILD)/2_floorplan.def: $(FLOW_BUILD)/floorplan.sha256 $(NETLIST)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC_FILE) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
-	$(ORFS) do-floorplan
+	$(if $(FLOORPLAN_FROM),$(FLOORPLAN_FROM_STAGE),$(ORFS) do-floorplan)
 	ODB=$(RESULTS)/2_floorplan.odb DEF=$@ $(PNR_RUN) flow/write_def.tcl
 
 floorplan: $(FLOW_BUILD)/2_floorplan.def

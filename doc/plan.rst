@@ -573,6 +573,22 @@ macro's.
    * - margin
      - 0.62
 
+Final revision
+^^^^^^^^^^^^^^
+
+The final revision is laid out on the base's floorplan database
+(``2_floorplan.odb``), so nothing of the floorplan is derived again. Its
+floorplan stage (``eco/final/floorplan.tcl``) reads the outline, the rows as
+cut around the macros, the tracks, the pins, the macro placement with halos
+and blockages, and the grid with its supply connection rules from that
+database. The kit needs no tap cells, so there are none to copy. The patched
+netlist first gets the base's tie cells, setup repair on ideal wires and
+scan replacement, so the scan flops are in place before the grid comes in,
+as in the base. The stage stops if a pin or macro is left unplaced or a
+supply net has no wires. From placement on, the final revision runs the
+base's stages and settings unchanged, and a change of the base's floorplan
+database lays it out again.
+
 Clocking
 --------
 

@@ -1,6 +1,6 @@
 # Final revision with digital gain
 
-FINAL_BUILD = build/final
+FINAL_BUILD ?= build/final
 FINAL_SRC = $(FINAL_BUILD)/src
 FINAL_PATCHES = eco/final/rtl.patch eco/final/tb.patch
 FINAL_STAMP = $(FINAL_SRC)/patched.stamp
@@ -50,11 +50,18 @@ final-compare:
 	FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) BASE_DEF=$(FLOW_BUILD)/6_final.def \
 	FINAL_DEF=$(FINAL_FLOW_BUILD)/6_final.def openroad -no_init -no_splash -threads 2 -exit scripts/compare_revisions.tcl
 
-# Lay out the patched copy with the base's floorplan, grid and flow settings
-# The floorplan scripts place pins, macros and stripes by the same rules, so
-# the outline, pins, macro placement and grid come out as the base's, which
-# final-compare and the frozen check confirm.
-final-layout: $(FINAL_STAMP)
-	$(MAKE) --no-print-directory final BUILD=$(FINAL_FLOW_BUILD) RTL_FILES="$(FINAL_RTL_FILES)"
+# Lay out the patched copy on the base's floorplan database
+# Outline, rows, tracks, pins, macros, keep-outs and grid are read from the
+# base's 2_floorplan.odb, and the stages from placement on run as for the base.
+final-layout: $(FINAL_STAMP) $(FLOW_BUILD)/2_floorplan.def
+	$(MAKE) --no-print-directory final BUILD=$(FINAL_FLOW_BUILD) RTL_FILES="$(FINAL_RTL_FILES)" \
+	  FLOORPLAN_FROM=$(RESULTS)/2_floorplan.odb
+
+# Floorplan stage of the final revision
+# It runs inside the stock flow, for its loading and repair helpers and the
+# settings of flow/config.mk.
+FLOORPLAN_FROM_INPUTS = $(if $(FLOORPLAN_FROM),$(FLOORPLAN_FROM) eco/final/floorplan.tcl)
+FLOORPLAN_FROM_STAGE = $(ORFS) run RUN_SCRIPT=$(ROOT)/eco/final/floorplan.tcl RUN_LOG_NAME_STEM=2_floorplan \
+	BASE_FLOORPLAN=$(FLOORPLAN_FROM)
 
 .PHONY: final-layout
