@@ -144,7 +144,15 @@ $(FLOW_BUILD)/6_final.def: $(FLOW_BUILD)/final.sha256 $(FLOW_BUILD)/5_2_route.de
 	cp $(RESULTS)/6_final.gds $(FLOW_BUILD)/6_final.gds
 	cp $(RESULTS)/6_final.def $@
 
-final: $(FLOW_BUILD)/6_final.def
+# Routed timing at both corners
+# The router's own repair extracts nominal RC for both corners, so the last
+# figures come from OpenROAD's extraction at maximum and minimum RC, one
+# corner a session, as sign-off reads them.
+ROUTED_TIMING = $(FLOW_BUILD)/routed_timing
+$(ROUTED_TIMING)/fast.rpt: $(FLOW_BUILD)/6_final.def $(SDC_FILE) scripts/routed_timing.sh scripts/routed_timing.tcl
+	FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) SDC=$(SDC_FILE) scripts/routed_timing.sh $< $(@D)
+
+final: $(FLOW_BUILD)/6_final.def $(ROUTED_TIMING)/fast.rpt
 
 # Pictures drawn by OpenROAD from the DEF
 $(FLOW_BUILD)/3_place.png: $(FLOW_BUILD)/3_place.def flow/image.tcl
