@@ -80,7 +80,8 @@ $(FLOW_BUILD)/2_floorplan.def: $(FLOW_BUILD)/floorplan.sha256 $(NETLIST)
 floorplan: $(FLOW_BUILD)/2_floorplan.def
 
 # Global and detailed placement with repair
-PLACE_INPUTS = $(FLOW_BUILD)/floorplan.sha256 flow/config.mk flow/tie_share.tcl flow/scan_stitch.tcl tools/tools.mk
+PLACE_INPUTS = $(FLOW_BUILD)/floorplan.sha256 flow/config.mk flow/tie_share.tcl flow/scan_stitch.tcl \
+	flow/scan_enable_tree.tcl tools/tools.mk
 
 $(FLOW_BUILD)/place.sha256: $(FLOW_BUILD)/2_floorplan.def FORCE
 	$(call input_hash,$@,$(PLACE_INPUTS),place)
@@ -171,3 +172,4 @@ include $(ROOT)/scripts/ci.mk
 include $(ROOT)/eco/final/final.mk
 include $(ROOT)/scripts/signoff.mk
 include $(ROOT)/scripts/handoff.mk
+include $(ROOT)/scripts/count_cells.mk

@@ -367,3 +367,6 @@ if {$stitched != [llength $flops]} {
 }
 puts [format "scan stitch: %d flops on %d chains, %.0f um of flop-to-flop distance, %d tie-off cells removed" \
   $stitched [dict size $chains] [expr {double($wire) / $dbu}] $pruned]
+
+# Build the scan enable tree over the stitched flops
+source [file join $::env(FLOW_DIR) scan_enable_tree.tcl]

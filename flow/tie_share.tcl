@@ -69,4 +69,16 @@ foreach master_name {sg13g2_tiehi sg13g2_tielo} {
   }
 }
 
-puts "tie sharing: $before tie cells, $removed removed, [expr {$before - $removed}] left"
+# Hold the shared tie cells and their nets
+# The tree builder otherwise gives each SRAM pin its own tie cell again,
+# about 1,960 cells on the base.
+set held 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+    $inst setDoNotTouch 1
+    [[tie_output $inst] getNet] setDoNotTouch 1
+    incr held
+  }
+}
+
+puts "tie sharing: $before tie cells, $removed removed, $held left and held"
