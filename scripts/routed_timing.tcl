@@ -26,16 +26,13 @@ foreach library [list $platform/lib/sg13g2_stdcell_[lindex $suffix 0].lib \
     if {[catch {read_liberty $library} message]} { give_up "Liberty $library: $message" }
 }
 
-# Read the layout and the constraints
+# Read the layout
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro $macros {
     read_lef $sram/lef/$macro.lef
 }
 if {[catch {read_def $::env(DEF)} message]} { give_up "DEF $::env(DEF): $message" }
-set ::clock_tree_built 1
-if {[catch {read_sdc $::env(SDC)} message]} { give_up "SDC $::env(SDC): $message" }
-source $platform/setRC.tcl
 
 # Extract, then scale the capacitance to the corner
 # The slow corner takes the maximum and the fast corner the minimum RC, 12%
@@ -74,28 +71,42 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 read_spef $spef
 puts "routed timing: $::env(DEF) at the $corner corner, $parasitics"
 
-# Report the worst paths of the corner, or those to the ENDPOINTS given
+# Read the constraints with the parasitics in place
+# The port budgets count from the mean clock arrival, which the constraints
+# measure as they are read.
+set ::clock_tree_built 1
+if {[catch {read_sdc $::env(SDC)} message]} { give_up "SDC $::env(SDC): $message" }
+source $platform/setRC.tcl
+
+# Report the worst paths of the corner, or the ENDPOINTS given
 set side [dict get {slow max fast min} $corner]
 set check [dict get {slow setup fast hold} $corner]
+set report [open $::env(REPORT) w]
 if {[info exists ::env(ENDPOINTS)] && $::env(ENDPOINTS) ne ""} {
-    set paths {}
-    foreach line [split [string trim [read [open $::env(ENDPOINTS)]]] \n] {
-        set found [find_timing_paths -path_delay $side -through [get_pins [lindex $line 0]] -to [get_pins [lindex $line 1]]]
-        if {![llength $found]} { give_up "no $check path from [lindex $line 0] to [lindex $line 1]" }
-        lappend paths [lindex $found 0]
+    set worst ""
+    foreach name [split [string trim [read [open $::env(ENDPOINTS)]]] \n] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$pin eq ""} { give_up "no endpoint $name" }
+        set slack [get_property $pin slack_$side]
+        set line [format "%s %8.4f %s" $check $slack [get_full_name $pin]]
+        puts $report $line
+        puts "  $line"
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
     }
 } else {
     set paths [lrange [find_timing_paths -path_delay $side -group_path_count 5 -sort_by_slack] 0 9]
+    if {![llength $paths]} { give_up "no $check path at the $corner corner" }
+    foreach path $paths {
+        set line [format "%s %8.4f %s -> %s" $check [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        puts $report $line
+        puts "  $line"
+    }
+    set worst [get_property [lindex $paths 0] slack]
 }
-if {![llength $paths]} { give_up "no $check path at the $corner corner" }
-set report [open $::env(REPORT) w]
-foreach path $paths {
-    set line [format "%s %8.4f %s -> %s" $check [get_property $path slack] \
-        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-    puts $report $line
-    puts "  $line"
-}
-set worst [get_property [lindex $paths 0] slack]
 puts $report [format "worst_%s_ns %.4f" $check $worst]
 close $report
 puts [format "FIGURE worst_%s_ns_%s %.4f" $check $corner $worst]
