@@ -1,16 +1,6 @@
 # Timing model or netlist against the layout's ports
 
-set failures 0
-
-proc verdict {name ok text} {
-    global failures
-    if {$ok} {
-        puts [format "PASS  %-28s %s" $name $text]
-    } else {
-        puts [format "FAIL  %-28s %s" $name $text]
-        incr failures
-    }
-}
+source [file dirname [info script]]/verdict.tcl
 
 # Read the layout's signal ports
 set ports [dict create]
@@ -93,15 +83,14 @@ proc check_netlist {netlist} {
 }
 
 if {[info exists ::env(MODEL)]} {
+    puts "reading $::env(MODEL)"
     check_model $::env(MODEL)
+    finish "model check"
 } elseif {[info exists ::env(NETLIST)]} {
+    puts "linking $::env(NETLIST)"
     check_netlist $::env(NETLIST)
+    finish "netlist check"
 } else {
     verdict "inputs" 0 "neither MODEL nor NETLIST is set"
+    finish "check"
 }
-
-if {$failures} {
-    puts "check: FAIL, $failures failed"
-    exit 1
-}
-puts "check: PASS"

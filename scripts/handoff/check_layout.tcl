@@ -1,22 +1,7 @@
 # Abstract against the final layout
 
-set failures 0
-
-proc verdict {name ok text} {
-    global failures
-    if {$ok} {
-        puts [format "PASS  %-28s %s" $name $text]
-    } else {
-        puts [format "FAIL  %-28s %s" $name $text]
-        incr failures
-    }
-}
-
-read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
-read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
-read_lef $::env(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
-read_lef $::env(SRAM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
-read_def $::env(DEF)
+source [file dirname [info script]]/verdict.tcl
+source [file dirname [info script]]/read_layout.tcl
 
 # Collect the layout's die and pins
 set block [ord::get_db_block]
@@ -56,6 +41,7 @@ puts $count_file "[llength [$block getInsts]] $fill $die_size [llength [$block g
 close $count_file
 
 # Read the abstract back
+puts "reading $::env(LEF)"
 read_lef $::env(LEF)
 set master [[ord::get_db] findMaster $::env(DESIGN_NAME)]
 if {$master eq "NULL"} {
@@ -100,8 +86,4 @@ foreach box [$master getObstructions] {
 set obstructions [lsort -unique $obstructions]
 verdict "lef/obstructions" [expr {[llength $obstructions] > 0}] "on $obstructions"
 
-if {$failures} {
-    puts "abstract check: FAIL, $failures failed"
-    exit 1
-}
-puts "abstract check: PASS"
+finish "abstract check"

@@ -1,10 +1,6 @@
 # Netlist of a final layout without fill
 
-read_lef $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef
-read_lef $::env(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
-read_lef $::env(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
-read_lef $::env(SRAM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
-read_def $::env(DEF)
+source [file dirname [info script]]/read_layout.tcl
 
 # Leave out masters with supply pins alone
 # Antenna diodes have a signal pin, so they stay in the netlist as in the GDS.
@@ -19,5 +15,6 @@ foreach library [[ord::get_db] getLibs] {
     }
 }
 puts "leaving out [join $physical {, }]"
+
 write_verilog -remove_cells $physical $::env(NETLIST)
 puts "wrote $::env(NETLIST)"

@@ -34,6 +34,7 @@ _, _, die_width, die_height, pin_count = open(counts).read().split()
 die_width, die_height, pin_count = float(die_width), float(die_height), int(pin_count)
 
 # Compare clock-to-output between corners
+print(f"reading the timing models in {folder}")
 delays = {corner: clock_to_output(f"{folder}/{design}_{corner}.lib") for corner in corners}
 outputs = sorted(delays["slow"])
 verdict("lib/clock_to_output", len(outputs) > 0 and all(delays[c].keys() == delays["slow"].keys() for c in corners),
@@ -49,6 +50,7 @@ if outputs:
         print(f"      clock to output at {corner:<4}  {min(delays[corner].values()):.3f} to {max(delays[corner].values()):.3f} ns")
 
 # Check the GDS top cell and its extent
+print(f"reading {folder}/{design}.gds")
 layout = kdb.Layout()
 layout.read(f"{folder}/{design}.gds")
 tops = [cell.name for cell in layout.top_cells()]
