@@ -147,6 +147,216 @@ reset ports are not budgeted. Their delay into the block is bounded to 8.0 ns
 and their removal is not timed, so you must release each reset long enough
 before traffic for its synchronizer to settle.
 
+Constraints
+-----------
+
+The block is timed in two modes, function and scan shift. The flow and
+sign-off read ``constraints/cpri_dfr_func.sdc`` and
+``constraints/cpri_dfr_shift.sdc``. Their port budgets count from the mean
+clock arrival at the registers, which the sign-off command's helper measures
+on the layout, so these files do not read without it.
+
+You time the block with the hand-off constraints instead, which read in any
+plain timing session. ``make handoff`` and ``make final-handoff`` write them
+into each revision's views, from that revision's own netlist and SPEF, one
+file for each mode and corner. You load each corner's Liberty, parasitics and
+constraints together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Liberty of cells and memories
+     - Parasitics
+     - Constraints
+   * - slow
+     - ``slow_1p08V_125C``
+     - ``cpri_dfr_slow.spef``
+     - ``cpri_dfr_func_slow.sdc``, ``cpri_dfr_shift_slow.sdc``
+   * - typical
+     - ``typ_1p20V_25C``
+     - ``cpri_dfr_typ.spef``
+     - ``cpri_dfr_func_typ.sdc``, ``cpri_dfr_shift_typ.sdc``
+   * - fast
+     - ``fast_1p32V_m40C`` (memories ``fast_1p32V_m55C``)
+     - ``cpri_dfr_fast.spef``
+     - ``cpri_dfr_func_fast.sdc``, ``cpri_dfr_shift_fast.sdc``
+
+Each SPEF holds the parasitics that sign-off timed with. Capacitance is
+extracted with the flow's rules and scaled by 1.12 at the slow corner and by
+0.88 at the fast corner, and resistance is nominal. On these files the
+project's constraints give the sign-off slacks of both revisions within
+0.001 ps, for example setup +0.657 ns at the slow corner and hold +0.030 ns
+at the fast corner on the base.
+
+A hand-off file keeps the project's clocks, uncertainty, derates, drivers,
+loads, case analysis and exceptions, each exception with its reason, and the
+port budgets as typed (input 2.9 ns on ``lnk_data``, for example). It always
+propagates the clocks. Every port delay names, with ``-reference_pin``, the
+clock pin of the register whose arrival is nearest the mean of its clock at
+that corner. This is the register that sign-off counts from, and your timer
+adds its early arrival to ``-min`` and its late arrival to ``-max``. A comment
+in the file gives the mean and the register's arrivals.
+
+Use the file of the corner that you time. The register nearest the mean is a
+different one at each corner, and no single register comes within 1 ps of the
+mean at all three (the best one for ``loc_clk`` on the base is 2.1 ps off at
+the typical corner). Read at the fast corner, the base's slow file misjudges
+380 endpoints by up to 3.7 ps. The two revisions have clock trees of their
+own, so each has its own files.
+
+``constraints/handoff/generate.tcl`` writes the files. It reads the project's
+file with the helper in OpenROAD, with the kit's LEF views loaded, because
+only there does the helper leave the memories out of the mean, as it does at
+sign-off. The hand-off then checks every file on the netlist, SPEF and
+Liberty of its corner and stops when one fails. First,
+``scripts/handoff_check_sdc.tcl`` reads the file in a plain session and fails
+when:
+
+* the file does not read, or sources another file,
+* an object matches nothing, or any other warning is given while the file is
+  read,
+* an input port starts no timed setup path, or an output port ends no timed
+  setup or hold path, unless the file makes the port a clock source or holds
+  it by case analysis (a supply port, where the netlist has one, must be held
+  that way too),
+* ``check_setup`` finds an unconstrained endpoint.
+
+The reset ports count as timed through their ``set_max_delay``. Hold is not
+asked of inputs, because the reset ports are left out of hold on purpose.
+Then ``constraints/handoff/compare.tcl`` times every endpoint under the file,
+also in a plain session, and compares each setup, hold, recovery and removal
+slack with that of the project's file under the helper. It fails when any of
+them differs by more than 1 ps, or when one file times an endpoint that the
+other does not.
+
+Both revisions pass in both modes at every corner. No slack differs, so each
+worst slack below is that of the project's file and of the hand-off file
+alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Mode
+     - Corner
+     - Slacks compared
+     - Worst setup (ns)
+     - Worst hold (ns)
+   * - base
+     - function
+     - slow
+     - 34,288
+     - 0.6568
+     - 0.1921
+   * - base
+     - function
+     - typical
+     - 34,288
+     - 2.9131
+     - 0.0911
+   * - base
+     - function
+     - fast
+     - 34,288
+     - 3.4365
+     - 0.0304
+   * - base
+     - shift
+     - slow
+     - 31,290
+     - 2.1049
+     - 0.1921
+   * - base
+     - shift
+     - typical
+     - 31,290
+     - 4.4282
+     - 0.0911
+   * - base
+     - shift
+     - fast
+     - 31,290
+     - 5.7195
+     - 0.0305
+   * - final
+     - function
+     - slow
+     - 35,940
+     - 0.5513
+     - 0.1386
+   * - final
+     - function
+     - typical
+     - 35,940
+     - 2.9961
+     - 0.0893
+   * - final
+     - function
+     - fast
+     - 35,940
+     - 3.4701
+     - 0.0530
+   * - final
+     - shift
+     - slow
+     - 32,808
+     - 1.1891
+     - 0.1386
+   * - final
+     - shift
+     - typical
+     - 32,808
+     - 3.8715
+     - 0.0893
+   * - final
+     - shift
+     - fast
+     - 32,808
+     - 5.3714
+     - 0.0531
+
+To check a file yourself, give the corner's Liberty files in ``LINK_LIBS``:
+
+.. code-block:: sh
+
+   LINK_LIBS="$FAST_LIBS" NETLIST=cpri_dfr.v SPEF=cpri_dfr_fast.spef \
+     SDC=cpri_dfr_func_fast.sdc DESIGN_NAME=cpri_dfr \
+     sta -no_splash -threads 1 -exit scripts/handoff_check_sdc.tcl
+
+Each kind of fault was seen to fail the check once, on a copy of a hand-off
+file of the base read at the fast corner, and the comparison was seen to fail
+on files of the wrong corner, the wrong revision and fixed port delays:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Failed lines
+   * - ``scan_mode`` misspelt in its ``set_case_analysis``
+     - ``sdc/objects``, port ``scan_mdoe`` not found
+   * - reference register of ``lnk_clk`` misspelt
+     - ``sdc/reads``, pin not found
+   * - both delays of ``frm_strobe`` removed
+     - ``ports/inputs`` (``frm_strobe``) and ``endpoints``
+       (``u_loc.u_rd_ctrl.strobe_q``)
+   * - ``ulk_lof`` left out of the uplink outputs, in ``shift``
+     - ``ports/outputs`` (``ulk_lof`` for setup and hold) and ``endpoints``
+   * - ``set_max_delay`` misspelt
+     - ``sdc/reads``, invalid command name
+   * - a false path from the output ``smp_valid``
+     - ``sdc/warnings``, not a valid start point
+   * - the project's own ``cpri_dfr_func.sdc``
+     - ``sdc/stands_alone`` and ``sdc/reads``, sources the helper
+   * - the base's slow file compared at the fast corner
+     - 380 slacks differ, by up to 3.7 ps
+   * - the base's slow file compared on the final revision
+     - 536 slacks differ, by up to 15.8 ps
+   * - port delays with the slow arrival added as fixed numbers, compared at
+       the fast corner
+     - 554 slacks differ, by up to 1.43 ns (output hold on ``ulk_*`` reads
+       -1.08 ns)
+
 Power
 -----
 
@@ -233,9 +443,32 @@ placement and grid, so one floorplan serves both.
 revision's. Each timing model is written in a session with only its corner
 loaded, so the fast model carries the fast clock-to-output. The ten SRAM
 macros come from the PDK, and their GDS is merged into the block's. The
-constraint files source the sign-off command's helper (``sdc.tcl``) for the
-port budgets, so you need that helper, or the budgets typed in, to read them
-on their own.
+constraint files are the hand-off files described under Constraints, which
+read without the sign-off command's helper.
+
+Antennas
+--------
+
+The abstract gives your router and antenna checker the block's side of every
+signal pin's net, in the same form as the kit's cell and SRAM views. An input
+pin gives the gate area that its net reaches inside the block
+(``ANTENNAGATEAREA``, under ``ANTENNAMODEL OXIDE1``, the kit's only model).
+An output pin gives the diffusion area of its driver (``ANTENNADIFFAREA``).
+Where an antenna diode (``sg13g2_antennanp``) sits on a pin's net, its
+diffusion area is included in that pin's ``ANTENNADIFFAREA``, on inputs as
+well. Each pin also gives the metal and cut areas of its net inside the block
+and the largest ratios reached there (``ANTENNAPARTIAL*`` and
+``ANTENNAMAX*CAR``), so that your checker can add your wiring to them. Every
+area is stated on one of the routing layers that the pin's net uses inside
+the block.
+
+``make handoff`` and ``make final-handoff`` check the gate and diffusion areas
+against the routed DEF. For each pin they add up the gate areas of the cell
+input pins on its net and the diffusion areas of its driver and diodes, as the
+kit's cell views give them. The hand-off stops when a pin lacks an area that
+the DEF calls for, when an area differs from the sum by more than
+0.000001 um\ :sup:`2`, when an area names a layer that its net does not
+use, or when a gate area does not follow ``ANTENNAMODEL OXIDE1``.
 
 Latency
 -------
