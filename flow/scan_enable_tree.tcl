@@ -87,9 +87,9 @@ while {[llength $loads] > 1} {
   set drivers {}
   for {set first 0} {$first < [llength $keyed]} {incr first $most_loads} {
     set group [lrange $keyed $first [expr {$first + $most_loads - 1}]]
-    set name scan_en_tree_${level}_[llength $drivers]
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set index ${level}_[llength $drivers]
+    set buffer [odb::dbInst_create $block $master scan_en_buffer_$index]
+    set net [odb::dbNet_create $block scan_en_net_$index]
     [$buffer findITerm X] connect $net
     set sum_x 0
     set sum_y 0
