@@ -3,35 +3,37 @@ cpri_dfr,bench_read_latency_cycles,8
 cpri_dfr,bench_samples_per_kcycle,2000
 cpri_dfr,bench_workload_end_ns,371096
 cpri_dfr,bench_workload_start_ns,125301
-cpri_dfr,cell_area_um2,755638
+cpri_dfr,cell_area_um2,742708
 cpri_dfr,core_area_um2,3.75049e+06
 cpri_dfr,die_area_um2,3.87367e+06
+cpri_dfr,die_aspect,1.5
 cpri_dfr,excepted_endpoints,7370
 cpri_dfr,exceptions,16
-cpri_dfr,hold_slack_ns,0.030445
+cpri_dfr,hold_slack_ns,0.035994
 cpri_dfr,max_delays_ns,8
 cpri_dfr,period_ns,8.138
-cpri_dfr,power_mw,52.9105
+cpri_dfr,power_mw,52.5447
 cpri_dfr,read_latency_spread,0
-cpri_dfr,setup_slack_ns,0.656763
+cpri_dfr,setup_slack_ns,0.657123
 cpri_dfr,synth_cells,32329
 cpri_dfr,timed_endpoints,34504
-cpri_dfr,wire_length_um,2.86965e+06
+cpri_dfr,wire_length_um,2.96752e+06
 cpri_dfr_final,bench_read_latency_cycles,10
 cpri_dfr_final,bench_samples_per_kcycle,2000
 cpri_dfr_final,bench_workload_end_ns,371096
 cpri_dfr_final,bench_workload_start_ns,125318
-cpri_dfr_final,cell_area_um2,807270
+cpri_dfr_final,cell_area_um2,794887
 cpri_dfr_final,core_area_um2,3.75049e+06
 cpri_dfr_final,die_area_um2,3.87367e+06
-cpri_dfr_final,excepted_endpoints,7894
+cpri_dfr_final,die_aspect,1.5
+cpri_dfr_final,excepted_endpoints,7896
 cpri_dfr_final,exceptions,16
-cpri_dfr_final,hold_slack_ns,0.053044
+cpri_dfr_final,hold_slack_ns,0.086136
 cpri_dfr_final,max_delays_ns,8
 cpri_dfr_final,period_ns,8.138
-cpri_dfr_final,power_mw,55.3506
+cpri_dfr_final,power_mw,55.4005
 cpri_dfr_final,read_latency_spread,0
-cpri_dfr_final,setup_slack_ns,0.551324
+cpri_dfr_final,setup_slack_ns,0.60972
 cpri_dfr_final,synth_cells,35273
-cpri_dfr_final,timed_endpoints,36220
-cpri_dfr_final,wire_length_um,3.11635e+06
+cpri_dfr_final,timed_endpoints,36221
+cpri_dfr_final,wire_length_um,3.17813e+06
