@@ -399,6 +399,90 @@ window register per carrier and its share of the adder tree. The placed
 count is still about 3,200 over the plan, and the clock tree and hold repair
 will add to it. A coefficient word uses ``TAPS`` x 12 = 36 of its 64 bits.
 
+Placed size by origin
+^^^^^^^^^^^^^^^^^^^^^
+
+The customer's estimate of about 31,500 placed cells for the base and 34,000
+for the final revision matches the synthesized netlists (32,339 and 35,283
+cells with the macros). The layout adds cells that synthesis does not make,
+and the routed count is what sign-off reports. ``make count-cells`` sorts
+every placed cell of each routed layout into one class (fill and macros
+excluded), and fails on a cell that fits no class.
+
+.. list-table:: Placed cells by origin (runs: closure layouts)
+   :header-rows: 1
+
+   * - Class
+     - Base
+     - Final
+   * - synthesized logic and flops
+     - 30,388
+     - 33,060
+   * - of which scan flops swapped in
+     - 6,732
+     - 7,090
+   * - clock tree, ``lnk_clk``
+     - 662
+     - 618
+   * - clock tree, ``loc_clk``
+     - 689
+     - 703
+   * - ``scan_en`` tree
+     - 978
+     - 1,031
+   * - ``scan_mode`` tree
+     - 18
+     - 20
+   * - hold cells at SRAM inputs
+     - 792
+     - 848
+   * - hold cells at other endpoints
+     - 232
+     - 197
+   * - timing-driven placement and setup repair, buffers
+     - 3,320
+     - 3,562
+   * - setup repair, logic rebuilt
+     - 117
+     - 215
+   * - slew, capacitance and fanout repair
+     - 391
+     - 540
+   * - port buffers
+     - 211
+     - 210
+   * - tie cells
+     - 1,076
+     - 1,112
+   * - antenna diodes
+     - 16
+     - 38
+   * - placed total
+     - 38,890
+     - 42,154
+
+Each layout class has its cause. The two clock trees take about 1,350
+buffers for 6,750 registers, with leaves of up to eight registers as the
+kit's fanout limit allows. The scan enable tree
+drives 6,828 pins, eight to a buffer, on five levels. The memories' data and
+address inputs need about 0.39 ns of hold at the fast corner, which the hold
+cells pay. The kit's flops all have a reset pin, so every flop without a
+reset ties its pin high, and the tie cells are shared up to eight loads each.
+Timing-driven placement buffers long and heavily loaded nets before the
+tree is built.
+
+The plan's placed size is therefore corrected to the measured 38,890 cells
+for the base and 42,154 for the final revision, about 7,400 and 6,900 over
+the synthesized netlists. Two classes were larger than their cause needed
+on the layouts of commit e80f2a8 and were fixed at their cause. The tree
+builder gave each SRAM tie pin its own tie cell again after the placement
+hook had shared them (3,051 tie cells, now 1,076), and timing-driven
+placement grew a chain-like scan enable tree of 1,232 cells on 27 levels
+(now 978 on 5). Together they removed 2,165 cells from the base and 2,428
+from the final revision (runs: placed size by cause). The buffers of
+timing-driven placement, about 3,300, are the largest class left, and are
+listed for later area recovery.
+
 Floorplan
 ---------
 

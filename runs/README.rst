@@ -15,6 +15,7 @@ One row per run that decided something. Timing is at the slow corner
      - Overflow
      - DRC
      - Cells
+     - Cell area (um2)
      - Utilization
      - Record
    * - taps4
@@ -25,6 +26,7 @@ One row per run that decided something. Timing is at the slow corner
      - 4 (trial route)
      - not run
      - 40,385
+     - not read
      - 55.7%
      - :doc:`taps_trial`
    * - taps3
@@ -35,6 +37,7 @@ One row per run that decided something. Timing is at the slow corner
      - not run
      - not run
      - 34,731
+     - not read
      - 53%
      - :doc:`taps_trial`
    * - base routed
@@ -42,9 +45,10 @@ One row per run that decided something. Timing is at the slow corner
      - +0.651
      - 0
      - +0.084 (fast)
-     - 11 edges over adjusted capacity, none over real tracks
+     - 11 gcell edges over adjusted capacity by 11 tracks, none over real tracks
      - 0
      - 39,174
+     - 720,462
      - 54.8%
      - :doc:`base_route`, :doc:`signoff_pass`
    * - final routed
@@ -52,9 +56,10 @@ One row per run that decided something. Timing is at the slow corner
      - +0.590
      - 0
      - +0.082 (fast)
-     - not read
+     - 527 gcell edges over adjusted capacity by 1,131 tracks, none over real tracks
      - 0
      - 42,351
+     - 771,361
      - 56.2%
      - :doc:`signoff_pass`
    * - clean checkout
@@ -62,9 +67,10 @@ One row per run that decided something. Timing is at the slow corner
      - as above
      - 0
      - as above
-     - not read
+     - 11 / 527 gcell edges over adjusted capacity by 11 / 1,131 tracks, none over real tracks
      - 0
      - as above
+     - 720,462 / 771,361
      - as above
      - :doc:`make_signoff`
    * - review changes, base, first outline
@@ -72,9 +78,10 @@ One row per run that decided something. Timing is at the slow corner
      - +0.674
      - 0
      - +0.075 (fast)
-     - not read
+     - 734 gcell edges over adjusted capacity by 1,824 tracks, none over real tracks
      - 0
      - 41,041
+     - 755,220
      - 55.7%
      - :doc:`second_review`
    * - review changes, base, new outline
@@ -82,9 +89,10 @@ One row per run that decided something. Timing is at the slow corner
      - +0.657
      - 0
      - +0.030 (fast)
-     - not read
+     - 11 gcell edges over adjusted capacity by 12 tracks, none over real tracks
      - 0
      - 41,055
+     - 755,638
      - 55.0%
      - :doc:`second_review`
    * - review changes, final, new outline
@@ -92,9 +100,10 @@ One row per run that decided something. Timing is at the slow corner
      - +0.551
      - 0
      - +0.053 (fast)
-     - not read
+     - 956 gcell edges over adjusted capacity by 3,028 tracks, none over real tracks
      - 0
      - 44,582
+     - 807,270
      - 56.4%
      - :doc:`second_review`
    * - clean checkout after the review
@@ -102,8 +111,48 @@ One row per run that decided something. Timing is at the slow corner
      - +0.657 / +0.551
      - 0
      - +0.030 / +0.053 (fast)
-     - not read
+     - 11 / 956 gcell edges over adjusted capacity by 12 / 3,028 tracks, none over real tracks
      - 0
      - 41,055 / 44,582
+     - 755,638 / 807,270
      - 55.0% / 56.4%
      - :doc:`make_signoff`
+   * - kit's extra DRC rules, layouts of e80f2a8
+     - DRC of both GDS with extra rules and density
+     - as above
+     - 0
+     - as above
+     - as above
+     - 0 main and extra; 75 / 77 density
+     - as above
+     - as above
+     - as above
+     - :doc:`drc_extra_rules`
+   * - closure layouts, base
+     - GDS, full sign-off
+     - +0.657
+     - 0
+     - +0.036 (fast)
+     - 25 gcell edges over adjusted capacity by 27 tracks, none over real tracks
+     - 0
+     - 38,890
+     - 742,708
+     - 54.6%
+     - :doc:`placed_size`, :doc:`hold_fast`, :doc:`worst_paths`
+   * - closure layouts, final
+     - GDS, full sign-off
+     - +0.610
+     - 0
+     - +0.086 (fast)
+     - 1,181 gcell edges over adjusted capacity by 4,161 tracks, none over real tracks
+     - 0
+     - 42,154
+     - 794,887
+     - 56.0%
+     - :doc:`placed_size`, :doc:`hold_fast`, :doc:`worst_paths`
+
+Cell area is the placed standard-cell area without fill and macros, and the
+overflow is the router's last global-route figure. The rows before the change
+of build machine were read from rebuilds of their own commits at
+``NUM_CORES=8`` (a8e0725 for the base, final and clean checkout rows, 34a951b
+for the first outline), which placed the same cell counts as the runs.

@@ -1,0 +1,84 @@
+DRC with the kit's extra rules
+==============================
+
+Sign-off runs the kit's main DRC deck and leaves the extra rules out
+(``decks.extra_rules = false``), because they take over an hour on this die.
+The extra rules were therefore run on their own, on each revision's routed
+GDS, with configurations that differ from sign-off's only in their
+``[decks]`` table::
+
+    signoff run signoff/cpri_dfr_decks.toml --only drc --out build/drc_extra_base
+    signoff run signoff/cpri_dfr_final_decks.toml --only drc --out build/drc_extra_final
+
+Both ran side by side in the background.
+
+First run: layouts of commit e80f2a8
+------------------------------------
+
+The first run also had ``density = true``, so the kit's density rules ran
+with the main deck and the extra rules. It took 69 minutes 50 seconds on
+the base. The final revision's run was stopped by mistake after every deck
+had written its markers and before the command wrote its verdict, so its
+figures below are read from the marker files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deck
+     - Base markers
+     - Final markers
+   * - main deck (front and back end, wells)
+     - 0
+     - 0
+   * - extra rules (six parts)
+     - 0
+     - 0
+   * - density
+     - 75
+     - 77
+
+The base's verdict::
+
+    FAIL  drc          3 of 16 items passed, 4186 s
+        fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
+        fail rule/M1.j: 1 of '5.16. M1.j: Min. global Metal1 density [%]: 35.00.'
+        fail rule/M1Fil.h: 7 of '5.18. M1Fil.h: Min. Metal1 and Metal1:filler
+             coverage ratio for any 800.0 x 800.0 µm2 chip area [%]: 25.00'
+        ...
+        fail rule/TM1.c: 1 of '5.22. TM1.c: Min. global TopMetal1 density [%]: 25.00.'
+        fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+
+.. list-table:: Density markers by rule
+   :header-rows: 1
+
+   * - Rule
+     - Base
+     - Final
+   * - AFil.g, M1.j to M5.j, TM1.c, TM2.c (global density, one each)
+     - 8
+     - 8
+   * - M1Fil.h (25% in every 800 um window)
+     - 7
+     - 10
+   * - M2Fil.h
+     - 24
+     - 23
+   * - M3Fil.h, M4Fil.h, M5Fil.h
+     - 12 each
+     - 12 each
+
+No extra rule is broken, so nothing had to change in the flow for them.
+
+Every density marker comes from the fill that the block does not carry.
+The layout has filler cells but no Activ, poly or metal fill, and
+TopMetal2 is the chip's layer, so the block alone cannot reach its 25%
+global density. The density rules are left to the chip's fill step, which
+must cover the block (integration notes, Known weaknesses). They stay an
+open item, and sign-off does not run them.
+
+Second run: closure layouts
+---------------------------
+
+The closure layouts share their tie cells on SRAM pins and build their own
+scan enable tree, which changes the layout near every SRAM pin row, so the
+extra rules were run again on them, this time without density.
