@@ -2,7 +2,7 @@
 # Clock insertion and skew of cpri_dfr at both corners
 
 usage() {
-    echo "usage: $0 [--insertion NS] [--skew NS] [--sdc FILE] [--spef-slow FILE --spef-fast FILE] LAYOUT.def" >&2
+    echo "usage: $0 [--insertion NS] [--skew NS] [--sdc FILE] [--spef-slow FILE --spef-fast FILE [--spef-typ FILE]] LAYOUT.def" >&2
     exit 2
 }
 
@@ -11,6 +11,7 @@ SKEW=0.6
 SDC=constraints/cpri_dfr_func.sdc
 SPEF_SLOW=
 SPEF_FAST=
+SPEF_TYP=
 while [ $# -gt 1 ]; do
     [ $# -ge 3 ] || usage
     case $1 in
@@ -19,6 +20,7 @@ while [ $# -gt 1 ]; do
         --sdc) SDC=$2 ;;
         --spef-slow) SPEF_SLOW=$2 ;;
         --spef-fast) SPEF_FAST=$2 ;;
+        --spef-typ) SPEF_TYP=$2 ;;
         *) usage ;;
     esac
     shift 2
@@ -28,11 +30,23 @@ if { [ -n "$SPEF_SLOW" ] && [ -z "$SPEF_FAST" ]; } || { [ -z "$SPEF_SLOW" ] && [
     echo "give a SPEF for both corners or for none" >&2
     exit 2
 fi
+if [ -n "$SPEF_TYP" ] && [ -z "$SPEF_SLOW" ]; then
+    echo "give the typical SPEF with those of both other corners" >&2
+    exit 2
+fi
+
+# Time the typical corner only when its SPEF is given
+CORNERS="slow fast"
+[ -n "$SPEF_TYP" ] && CORNERS="slow typ fast"
 
 # Run each corner in a session of its own
 worst=0
-for CORNER in slow fast; do
-    if [ $CORNER = slow ]; then SPEF=$SPEF_SLOW; else SPEF=$SPEF_FAST; fi
+for CORNER in $CORNERS; do
+    case $CORNER in
+        slow) SPEF=$SPEF_SLOW ;;
+        typ) SPEF=$SPEF_TYP ;;
+        fast) SPEF=$SPEF_FAST ;;
+    esac
     echo "clock report: $CORNER corner"
     DEF=$1 CORNER=$CORNER SDC=$SDC SPEF=$SPEF INSERTION_LIMIT_NS=$INSERTION SKEW_LIMIT_NS=$SKEW \
         FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} PDK_ROOT=${PDK_ROOT:-/opt/pdk} \
@@ -41,7 +55,9 @@ for CORNER in slow fast; do
     [ $status -gt $worst ] && worst=$status
 done
 
-if [ $worst -eq 0 ]; then
+if [ $worst -eq 0 ] && [ -n "$SPEF_TYP" ]; then
+    echo "clock report: passed at all three corners"
+elif [ $worst -eq 0 ]; then
     echo "clock report: passed at both corners"
 else
     echo "clock report: failed (exit $worst)"

@@ -23,7 +23,7 @@ foreach variable {FLOW_HOME PDK_ROOT DEF CORNER SDC INSERTION_LIMIT_NS SKEW_LIMI
     if {![info exists ::env($variable)] || $::env($variable) eq ""} { give_up "$variable is not set" }
 }
 set corner $::env(CORNER)
-if {$corner ni {slow fast}} { give_up "corner $corner is neither slow nor fast" }
+if {$corner ni {slow typ fast}} { give_up "corner $corner is not slow, typ or fast" }
 foreach variable {INSERTION_LIMIT_NS SKEW_LIMIT_NS} {
     set value $::env($variable)
     if {![string is double -strict $value] || $value <= 0} { give_up "$variable is $value, not a time above 0 ns" }
@@ -40,7 +40,7 @@ if {$spef ne "" && ![file readable $spef]} { give_up "no readable SPEF at $spef"
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
-set suffix [dict get {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}} $corner]
+set suffix [dict get {slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C} fast {fast_1p32V_m40C fast_1p32V_m55C}} $corner]
 set libraries [list $platform/lib/sg13g2_stdcell_[lindex $suffix 0].lib]
 foreach macro $macros {
     lappend libraries $sram/lib/${macro}_[lindex $suffix 1].lib
