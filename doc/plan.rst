@@ -866,12 +866,14 @@ join TopMetal1 where they cross it.
 Static IR drop is held to 3% of the supply on each of VDD and VSS. The grid
 is fed where the chip's TopMetal2 straps will cross the TopMetal1 stripes.
 The straps are taken as horizontal, one per net every 150 um (VDD at y = 90 +
-150k um, VSS at y = 165 + 150k um), which is twice the TopMetal1 pitch, so no
-point of a stripe lies more than 75 um from a feed point. That gives 341
-feed points on VDD and 320 on VSS, which ``scripts/feed_points.py`` writes
-from the routed DEF for the sign-off command. The static drop on the
-workload is 0.05% (runs: base routed), so the chip can space its straps much
-further apart before the block's share of the drop limit is reached.
+150k um, VSS at y = 165 + 150k um), which is twice the TopMetal1 pitch, so
+between two straps no point of a stripe lies more than 75 um from a feed
+point. At the south edge the VSS stripes run about 150 um past their first
+feed point. That gives 341 feed points on VDD and 320 on VSS, which
+``scripts/feed_points.py`` writes from the routed DEF for the sign-off
+command. The static drop on the workload is 0.05% (runs: base routed), so
+the chip can space its straps much further apart before the block's share
+of the drop limit is reached.
 
 A check after the grid is built stops the flow if any shape,
 macro pins included, is cut off from it.
