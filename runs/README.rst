@@ -128,6 +128,17 @@ One row per run that decided something. Timing is at the slow corner
      - as above
      - as above
      - :doc:`drc_extra_rules`
+   * - final revision on the base's floorplan database
+     - GDS of the final revision
+     - +0.569 (flow)
+     - 0
+     - +0.066 (flow, fast)
+     - 956 gcell edges over adjusted capacity by 3,028 tracks, none over real tracks
+     - 0 (router)
+     - 44,582
+     - 807,270
+     - 56.4%
+     - :doc:`final_floorplan`
    * - closure layouts, base
      - GDS, full sign-off
      - +0.657
@@ -138,7 +149,7 @@ One row per run that decided something. Timing is at the slow corner
      - 38,890
      - 742,708
      - 54.6%
-     - :doc:`placed_size`, :doc:`hold_fast`, :doc:`worst_paths`
+     - :doc:`closure_signoff`, :doc:`placed_size`, :doc:`hold_fast`, :doc:`worst_paths`
    * - closure layouts, final
      - GDS, full sign-off
      - +0.610
@@ -149,7 +160,7 @@ One row per run that decided something. Timing is at the slow corner
      - 42,154
      - 794,887
      - 56.0%
-     - :doc:`placed_size`, :doc:`hold_fast`, :doc:`worst_paths`
+     - :doc:`closure_signoff`, :doc:`placed_size`, :doc:`hold_fast`, :doc:`worst_paths`
 
 Cell area is the placed standard-cell area without fill and macros, and the
 overflow is the router's last global-route figure. The rows before the change
