@@ -81,4 +81,31 @@ Second run: closure layouts
 
 The closure layouts share their tie cells on SRAM pins and build their own
 scan enable tree, which changes the layout near every SRAM pin row, so the
-extra rules were run again on them, this time without density.
+extra rules were run again on them (commit b1ab187), this time without
+density. Both passed::
+
+    PASS  drc          3 of 3 items passed, 2982 s      (base)
+    PASS  drc          3 of 3 items passed, 3090 s      (final revision)
+        deck: ran 862 KLayout rules
+        gds/wires: 0 shapes of the database are missing from the GDS
+        note: density was not checked
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layouts
+     - Main deck and extra rules
+     - Density
+     - Time, base / final
+   * - commit e80f2a8
+     - 0 markers in both
+     - 75 / 77 markers
+     - 70 min / about 70 min
+   * - commit b1ab187 (closure)
+     - 0 markers in both
+     - not run
+     - 50 / 52 min
+
+``make signoff`` does not run the extra rules. The layouts of commit
+b1ab187 are the last that passed them, and a layout change calls for
+another run of the two commands above.
