@@ -162,6 +162,29 @@ One row per run that decided something. Timing is at the slow corner
      - 56.0%
      - :doc:`closure_signoff`, :doc:`placed_size`, :doc:`hold_fast`, :doc:`worst_paths`
 
+   * - clean checkout, closure (commit c39ec4f)
+     - GDS of both, full sign-off of both, hand-off views
+     - +0.657 / +0.610
+     - 0
+     - +0.036 / +0.086 (fast)
+     - as the closure rows
+     - 0
+     - 38,890 / 42,154
+     - 742,708 / 794,887
+     - 54.6% / 56.0%
+     - :doc:`make_signoff`, :doc:`handoff`
+   * - release 1.0 (commit c39ec4f)
+     - sign-off with ``--release`` of both
+     - +0.657 / +0.610
+     - 0
+     - +0.036 / +0.086 (fast)
+     - as the closure rows
+     - 0
+     - 38,890 / 42,154
+     - 742,708 / 794,887
+     - 54.6% / 56.0%
+     - :doc:`release`
+
 Cell area is the placed standard-cell area without fill and macros, and the
 overflow is the router's last global-route figure. The rows before the change
 of build machine were read from rebuilds of their own commits at

@@ -2,8 +2,11 @@ Hand-off views
 ==============
 
 ``make handoff`` and ``make final-handoff`` wrote every view of both
-revisions, and every check of the views passed. The figures below are from
-the layouts on the 2410.5 x 1607 um outline (runs: second review).
+revisions in the clean checkout of the release (runs: release 1.0), from the
+closure layouts, and every check of the views passed. The base took 4 min
+37 s and the final revision 4 min 13 s. Each step is a short script under
+``scripts/handoff/`` and prints its progress; a failed step stops the
+hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -12,44 +15,84 @@ the layouts on the 2410.5 x 1607 um outline (runs: second review).
      - Base
      - Final
    * - GDS
-     - 57.0 MB
-     - 60.5 MB
+     - 57.2 MB
+     - 60.4 MB
    * - LEF, pins
      - 217
      - 217
+   * - LEF, inputs with gate area and pins with diffusion area
+     - 97 and 131
+     - 97 and 155
    * - netlist instances, without fill
-     - 41,065
-     - 44,592
+     - 38,900
+     - 42,164
    * - SPEF total capacitance, slow / typical / fast
-     - 492.1 / 443.3 / 394.6 pF
-     - 543.9 / 490.0 / 436.1 pF
-   * - clock-to-output of the outputs, slow / typical / fast
-     - 2.229 to 4.342 / 1.409 to 2.631 / 0.945 to 1.699 ns
-     - 2.197 to 4.005 / 1.372 to 2.466 / 0.916 to 1.635 ns
+     - 522.1 / 466.2 / 410.2 pF
+     - 563.8 / 503.4 / 443.0 pF
+   * - constraints
+     - six files, function and shift at each corner
+     - six files, function and shift at each corner
 
-The checks were seen to fail on bad views: a LEF with the ``smp_valid`` pin
-taken out gave
+The SPEF capacitance equals sign-off's wire capacitance at each corner
+(522.1 pF slow and 410.2 pF fast on the base), because both extract with the
+same rules and scale capacitance by 1.12 and 0.88. The netlist counts the
+ten macros beside the 38,890 and 42,154 placed cells.
+
+Antenna areas
+-------------
+
+The abstract stage writes ``ANTENNAGATEAREA`` on every input and
+``ANTENNADIFFAREA`` on every output and on each input with an antenna diode
+on its net, under ``ANTENNAMODEL OXIDE1``. The check sums the kit's cell pin
+areas on each pin's net in the routed DEF and holds every value to that sum::
+
+    PASS  antenna/gate_area   97 of 97 pins carry ANTENNAGATEAREA equal to the DEF's, largest 1.4508 um2 on lnk_clk
+    PASS  antenna/diff_area   131 of 131 pins carry ANTENNADIFFAREA equal to the DEF's, largest 2.8272 um2 on scan_out[8]
+          13 pins with an antenna diode on their net: frm_strobe, lnk_data[53], lnk_kflag[0] ...   (base)
+          37 pins with an antenna diode on their net: frm_strobe, lnk_data[10], lnk_data[12] ...   (final)
+
+It was seen to fail on edited copies of a hand-off LEF: with the gate area
+of ``frm_strobe`` changed from 0.1807 to 0.1907 um2 (``antenna/gate_area``),
+with the diffusion area of ``smp_valid`` removed (``antenna/diff_area``),
+with a model line removed (``antenna/model``) and with an area moved to
+TopMetal1 (``antenna/layer``). The check confirms that each area is stated
+on a layer of its own net, but does not recompute which layer the abstract
+stage chose, and it parses the partial and cumulative ratio lines without
+recomputing them.
+
+Constraints
+-----------
+
+Every file read in a plain session and timed every endpoint as the
+project's constraints do under the sign-off command's helper::
+
+    cpri_dfr_func_fast.sdc: PASS
+    largest difference 0.000000 ns over 34288 endpoints, 0 over 1 ps, 0 missing, 0 extra
+    ...
+    block constraints: PASS, 3 corners in both modes
+
+The integration notes give the worst slack of each revision, mode and
+corner. The check was seen to fail on copies of the base's fast files with
+the reference register misspelt, ``scan_mode`` misspelt, the ``frm_strobe``
+delays removed, ``ulk_lof`` dropped from the shift outputs, a misspelt
+command and a false path from an output, and on the project's own file,
+which sources the helper. The comparison failed on the base's slow file read
+at the fast corner (380 endpoints up to 3.7 ps apart), on the base's file
+read on the final revision (536 endpoints, up to 15.8 ps) and on a file with
+fixed port delays (554 endpoints, up to 1.43 ns).
+
+Other checks
+------------
 
 ::
 
-    FAIL  lef/pin_count                LEF 216, DEF 217
-    FAIL  lef/pins                     direction and layers of every pin {smp_valid missing}
+    PASS  lef/pin_count                LEF 217, DEF 217
+    PASS  lib/fast_below_slow          118 of 118 outputs fast < typ < slow
+    PASS  netlist/link                 38900 instances, all resolved
+    PASS  gds/pins                     217 labels and 280 pin shapes for 217 pins
 
-and a slow model with the ``smp_sof`` pin taken out gave
-
-::
-
-    FAIL  lib/bad_slow                 214 pins, layout 215 missing smp_sof
-
-and the base GDS with the ``frm_strobe`` pin label taken out gave
-
-::
-
-    FAIL  gds/pins                     216 labels and 280 pin shapes for 217 pins
-
-The typical-corner SPEF of the hand-off has the same total capacitance as the
-sign-off command's (443.3 pF for the base, 490.0 pF for the final revision). The slow and fast SPEFs scale resistance by
-1.03 and 0.97 and capacitance by 1.11 and 0.89, the kit's spread of its own
-rule sets; sign-off scales capacitance only, by 1.12 and 0.88, so the two
-differ slightly. The models warn that exceptions with ``-through`` or ``-to``
-are left out: those are the crossing bounds, which have no port arc.
+These were seen to fail earlier on a LEF without the ``smp_valid`` pin
+(``lef/pin_count``, ``lef/pins``), a slow model without ``smp_sof``
+(``lib/bad_slow``) and a GDS without the ``frm_strobe`` label
+(``gds/pins``). The timing models warn that exceptions with ``-through`` or
+``-to`` are left out: those are the crossing bounds, which have no port arc.
