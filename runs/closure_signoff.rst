@@ -97,3 +97,25 @@ the final revision's gain products (``product_i``, ``product_q``, 80 bits),
 and bit 0 of each delay buffer's local write pointer copy (8 bits). On the
 same synthesized netlist of the base an earlier run left 403, so the count
 moves by a few points between runs.
+
+Locked outline
+--------------
+
+The locked limits took in the outline of RTL freeze, a goal on
+``die_area_um2`` (at most 3,873,700 um2) and a goal on ``die_aspect``
+(1.499 to 1.501). ``--only lock,goals`` alone cannot judge them, since the
+goals need the figures of the checks that measure them::
+
+    ERROR goals        0 of 5 items passed, 0 s
+        error die_area_um2: this run measured no figure die_area_um2; it has none
+
+With those checks added, both levels passed on the layouts of commit
+e80f2a8, each into a folder of its own
+(``signoff run signoff/NAME.toml --only lock,bench,placement,goals``)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    figures: ... die_area_um2=3.8737e+06 ... die_aspect=1.5
+
+Every full run since, and both release runs, passed ``lock`` and ``goals``
+on the closure layouts.
