@@ -107,3 +107,9 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.499
 max = 1.501
+
+# Area recovery for release 1.1: placed cells (fill and macros excluded) at
+# most 38,800, from 42,154 at release 1.0, nearer the planned 34,000
+[[goal]]
+figure = "placed_cells"
+max = 38800
