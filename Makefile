@@ -173,3 +173,5 @@ include $(ROOT)/eco/final/final.mk
 include $(ROOT)/scripts/signoff.mk
 include $(ROOT)/scripts/handoff.mk
 include $(ROOT)/scripts/count_cells.mk
+include $(ROOT)/scripts/layout_compare.mk
+include $(ROOT)/scripts/buffer_nets.mk
