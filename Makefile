@@ -156,13 +156,13 @@ $(ROUTED_TIMING)/fast.rpt: $(FLOW_BUILD)/6_final.def $(SDC_FILE) scripts/routed_
 final: $(FLOW_BUILD)/6_final.def $(ROUTED_TIMING)/fast.rpt
 
 # Pictures drawn by OpenROAD from the DEF
-$(FLOW_BUILD)/3_place.png: $(FLOW_BUILD)/3_place.def flow/image.tcl
+$(FLOW_BUILD)/3_place.png: $(FLOW_BUILD)/3_place.def flow/image.tcl flow/image_frame.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) DEF=$< IMAGE=$@ \
-	openroad -no_splash -exit flow/image.tcl
+	openroad -gui -no_splash -exit flow/image.tcl
 
-$(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/6_final.def flow/image.tcl
+$(FLOW_BUILD)/6_final.png: $(FLOW_BUILD)/6_final.def flow/image.tcl flow/image_frame.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) DEF=$< IMAGE=$@ IMAGE_WIDTH=1000 \
-	openroad -no_splash -exit flow/image.tcl
+	openroad -gui -no_splash -exit flow/image.tcl
 
 image: $(FLOW_BUILD)/3_place.png $(if $(wildcard $(FLOW_BUILD)/6_final.def),$(FLOW_BUILD)/6_final.png)
 
@@ -175,3 +175,4 @@ include $(ROOT)/scripts/handoff.mk
 include $(ROOT)/scripts/count_cells.mk
 include $(ROOT)/scripts/layout_compare.mk
 include $(ROOT)/scripts/buffer_nets.mk
+include $(ROOT)/scripts/pictures.mk

@@ -1,0 +1,34 @@
+# Layout pictures of both revisions
+
+PICTURES_DIR ?= $(ROOT)/runs/pictures
+PICTURES_SCRATCH = $(ROOT)/build/pictures
+BASE_LAYOUT ?= $(FLOW_BUILD)
+FINAL_LAYOUT ?= $(abspath $(FINAL_FLOW_BUILD))
+
+# OpenROAD draws each picture from the routed DEF into a PPM, which is then
+# cut down to 256 colours, so that the committed PNG stays small.
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	openroad -gui -no_splash -threads 4 -exit
+
+# Draw one picture from script, layout folder, title and name
+define draw_picture
+	@echo "drawing $(PICTURES_DIR)/$(4).png"
+	@rm -f $(PICTURES_SCRATCH)/$(4).ppm
+	@DEF=$(2)/6_final.def IMAGE=$(PICTURES_SCRATCH)/$(4).ppm TITLE="$(3)" $(PICTURE_RUN) $(1) \
+	  > $(PICTURES_SCRATCH)/$(4).log 2>&1 || { tail -n 20 $(PICTURES_SCRATCH)/$(4).log; exit 1; }
+	@python3 $(ROOT)/scripts/png_palette.py $(PICTURES_SCRATCH)/$(4).ppm $(PICTURES_DIR)/$(4).png
+	@rm -f $(PICTURES_SCRATCH)/$(4).ppm
+endef
+
+.PHONY: pictures
+
+# Routed layout and placement density of each revision
+pictures:
+	@for def in $(BASE_LAYOUT)/6_final.def $(FINAL_LAYOUT)/6_final.def; do \
+	  test -f $$def || { echo "no routed layout $$def, run make final and make final-layout first"; exit 1; }; \
+	done
+	@mkdir -p $(PICTURES_DIR) $(PICTURES_SCRATCH)
+	$(call draw_picture,flow/image.tcl,$(BASE_LAYOUT),$(DESIGN_NAME) base,$(DESIGN_NAME)_base_routed)
+	$(call draw_picture,flow/density_image.tcl,$(BASE_LAYOUT),$(DESIGN_NAME) base,$(DESIGN_NAME)_base_density)
+	$(call draw_picture,flow/image.tcl,$(FINAL_LAYOUT),$(DESIGN_NAME) final revision,$(DESIGN_NAME)_final_routed)
+	$(call draw_picture,flow/density_image.tcl,$(FINAL_LAYOUT),$(DESIGN_NAME) final revision,$(DESIGN_NAME)_final_density)
