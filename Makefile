@@ -120,13 +120,18 @@ $(FLOW_BUILD)/5_1_grt.def: $(FLOW_BUILD)/grt.sha256 $(FLOW_BUILD)/4_cts.def
 grt: $(FLOW_BUILD)/5_1_grt.def
 
 # Detailed route
-ROUTE_INPUTS = $(FLOW_BUILD)/grt.sha256 flow/config.mk tools/route_repair.tcl tools/tools.mk
+ROUTE_INPUTS = $(FLOW_BUILD)/grt.sha256 flow/config.mk tools/route_repair.tcl tools/tools.mk scripts/scale_rc_rules.py
+
+# Sign-off takes the fast corner's RC as the nominal capacitance times 0.88
+MIN_RC_FACTOR = 0.88
 
 $(FLOW_BUILD)/route.sha256: $(FLOW_BUILD)/5_1_grt.def FORCE
 	$(call input_hash,$@,$(ROUTE_INPUTS),route)
 
 $(FLOW_BUILD)/5_2_route.def: $(FLOW_BUILD)/route.sha256 $(FLOW_BUILD)/5_1_grt.def
 	@echo "detailed route of $(DESIGN_NAME)"
+	mkdir -p $(FLOW_BUILD)/rules
+	python3 scripts/scale_rc_rules.py $(PLATFORM_DIR)/rcx_patterns.rules $(MIN_RC_FACTOR) $(FLOW_BUILD)/rules/rcx_min_rc.rules
 	$(ORFS) do-5_2_route
 	ODB=$(RESULTS)/5_2_route.odb DEF=$@ $(PNR_RUN) flow/write_def.tcl
 

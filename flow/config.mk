@@ -86,6 +86,11 @@ export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_repair.tcl
 export ROUTED_HOLD_MARGIN = 0.05
 export ROUTE_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
+# Hold is repaired once more on the rules with sign-off's fast-corner
+# capacitance, which the route stage writes before it starts.
+export ROUTED_HOLD_MARGIN_MIN_RC = 0.095
+export ROUTE_RCX_RULES_MIN_RC = $(WORK_HOME)/rules/rcx_min_rc.rules
+
 # Finishing
 # Plain fill only, because decap cells break M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -92,7 +92,7 @@ Setup, functional mode, slow corner
      - ``u_loc.u_rd_ctrl.phase_written[27]``
      - the buffered reset net, 0.433 ns in one ``buf_1``
 
-Every functional setup path misses the limit by more than 0.6 ns. The worst
+Every functional setup path meets the limit with more than 0.6 ns of slack. The worst
 ones start at a delay buffer's read port, whose clock-to-output of about
 6.9 ns at the slow corner leaves about 1.2 ns of the 8.138 ns period for the
 wire to the lane's capture register.
