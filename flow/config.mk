@@ -87,8 +87,10 @@ export ROUTED_HOLD_MARGIN = 0.05
 export ROUTE_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Hold is repaired once more on the rules with sign-off's fast-corner
-# capacitance, which the route stage writes before it starts.
-export ROUTED_HOLD_MARGIN_MIN_RC = 0.095
+# capacitance, which the route stage writes before it starts. The margin
+# covers the 14 ps by which the router still reads port paths better than
+# sign-off, because it counts their budgets from another register.
+export ROUTED_HOLD_MARGIN_MIN_RC = 0.11
 export ROUTE_RCX_RULES_MIN_RC = $(WORK_HOME)/rules/rcx_min_rc.rules
 
 # Finishing
