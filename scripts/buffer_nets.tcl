@@ -128,7 +128,7 @@ dict for {name pins} $connections {
 
 # Find the added buffers, inverters and delay cells
 # Clock tree buffers are left to the clock report.
-set classes {rebuffer split remap load_slew max_cap fanout input output scan_en_buffer hold}
+set classes {rebuffer split remap load_slew max_cap fanout input output scan_en_buffer scan_mode_buffer hold}
 set repeaters [dict create]
 set clock_buffers 0
 set unknown {}

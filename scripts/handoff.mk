@@ -68,6 +68,11 @@ handoff final-handoff:
 	@DEF=$(LAYOUT)/6_final.def LEF=$(VIEWS)/$(DESIGN_NAME).lef PORTS=$(WORK)/ports.txt COUNTS=$(WORK)/counts.txt \
 	  $(RUN) $(WORK)/check_layout.log openroad -no_splash -threads 1 -exit $(HANDOFF_STEPS)/check_layout.tcl
 
+	@echo "comparing the layout and the abstract with release 1.0"
+	@$(RUN) $(WORK)/release_compare.log python3 $(ROOT)/scripts/layout_compare.py \
+	  $(LAYOUT_REFERENCE)/$(DESIGN_NAME)_$(REVISION).layout $(LAYOUT)/6_final.def \
+	  $(LAYOUT_REFERENCE)/$(DESIGN_NAME)_$(REVISION)_abstract.layout $(VIEWS)/$(DESIGN_NAME).lef
+
 	@echo "checking the abstract's antenna areas against the layout"
 	@DEF=$(LAYOUT)/6_final.def LEF=$(VIEWS)/$(DESIGN_NAME).lef \
 	  $(RUN) $(WORK)/check_antenna.log openroad -python -no_init -no_splash -threads 1 $(HANDOFF_STEPS)/check_antenna.py

@@ -35,6 +35,8 @@ signoff: final final-layout
 	-@$(SIGNOFF_STEP) floorplan_final $(OWN_ENV) scripts/check_floorplan.sh $(FINAL_FLOW_BUILD)/6_final.def
 	-@$(SIGNOFF_STEP) write_latency $(MAKE) --no-print-directory -C tests/write_latency
 	-@$(SIGNOFF_STEP) revisions $(MAKE) --no-print-directory final-compare
+	-@$(SIGNOFF_STEP) release_base $(MAKE) --no-print-directory layout-compare-def
+	-@$(SIGNOFF_STEP) release_final $(MAKE) --no-print-directory final-layout-compare-def
 	@echo "==== sign-off summary"
 	@awk -F '\t' '{ printf "%-16s %-5s %6d s\n", $$1, $$2, $$3 } $$2 != "PASS" { failed++ } \
 	  END { exit failed > 0 }' $(SIGNOFF_DIR)/steps/steps.tsv
