@@ -9,8 +9,16 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair setup and hold at both corners
-repair_timing_helper
+# Repair setup, then hold with delay cells alone
+# With buffers allowed, hold repair stacked buf_1 cells behind the delay
+# cells, up to five deep at the memories' inputs. Delay cells alone need
+# about 130 fewer hold cells on the base.
+repair_timing_helper -setup
+set buffers [get_lib_cells {sg13g2_buf_* sg13g2_inv_*}]
+set_dont_use $buffers
+repair_timing_helper -hold
+unset_dont_use $buffers
+set_dont_use $::env(DONT_USE_CELLS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
