@@ -3,21 +3,21 @@ cpri_dfr,bench_read_latency_cycles,8
 cpri_dfr,bench_samples_per_kcycle,2000
 cpri_dfr,bench_workload_end_ns,371096
 cpri_dfr,bench_workload_start_ns,125301
-cpri_dfr,cell_area_um2,742708
+cpri_dfr,cell_area_um2,744769
 cpri_dfr,core_area_um2,3.75049e+06
 cpri_dfr,die_area_um2,3.87367e+06
 cpri_dfr,die_aspect,1.5
-cpri_dfr,excepted_endpoints,7370
+cpri_dfr,excepted_endpoints,7372
 cpri_dfr,exceptions,16
-cpri_dfr,hold_slack_ns,0.035994
+cpri_dfr,hold_slack_ns,0.104083
 cpri_dfr,max_delays_ns,8
 cpri_dfr,period_ns,8.138
-cpri_dfr,power_mw,52.5447
+cpri_dfr,power_mw,52.5611
 cpri_dfr,read_latency_spread,0
-cpri_dfr,setup_slack_ns,0.657123
+cpri_dfr,setup_slack_ns,0.716523
 cpri_dfr,synth_cells,32329
-cpri_dfr,timed_endpoints,34504
-cpri_dfr,wire_length_um,2.96752e+06
+cpri_dfr,timed_endpoints,34505
+cpri_dfr,wire_length_um,2.95636e+06
 cpri_dfr_final,bench_read_latency_cycles,10
 cpri_dfr_final,bench_samples_per_kcycle,2000
 cpri_dfr_final,bench_workload_end_ns,371096
