@@ -3,37 +3,37 @@ cpri_dfr,bench_read_latency_cycles,8
 cpri_dfr,bench_samples_per_kcycle,2000
 cpri_dfr,bench_workload_end_ns,371096
 cpri_dfr,bench_workload_start_ns,125301
-cpri_dfr,cell_area_um2,744769
+cpri_dfr,cell_area_um2,740262
 cpri_dfr,core_area_um2,3.75049e+06
 cpri_dfr,die_area_um2,3.87367e+06
 cpri_dfr,die_aspect,1.5
-cpri_dfr,excepted_endpoints,7372
+cpri_dfr,excepted_endpoints,7370
 cpri_dfr,exceptions,16
-cpri_dfr,hold_slack_ns,0.104083
+cpri_dfr,hold_slack_ns,0.100585
 cpri_dfr,max_delays_ns,8
 cpri_dfr,period_ns,8.138
-cpri_dfr,power_mw,52.5611
+cpri_dfr,power_mw,52.5406
 cpri_dfr,read_latency_spread,0
-cpri_dfr,setup_slack_ns,0.716523
+cpri_dfr,setup_slack_ns,0.482003
 cpri_dfr,synth_cells,32329
-cpri_dfr,timed_endpoints,34505
-cpri_dfr,wire_length_um,2.95636e+06
+cpri_dfr,timed_endpoints,34504
+cpri_dfr,wire_length_um,2.96654e+06
 cpri_dfr_final,bench_read_latency_cycles,10
 cpri_dfr_final,bench_samples_per_kcycle,2000
 cpri_dfr_final,bench_workload_end_ns,371096
 cpri_dfr_final,bench_workload_start_ns,125318
-cpri_dfr_final,cell_area_um2,794887
+cpri_dfr_final,cell_area_um2,794918
 cpri_dfr_final,core_area_um2,3.75049e+06
 cpri_dfr_final,die_area_um2,3.87367e+06
 cpri_dfr_final,die_aspect,1.5
-cpri_dfr_final,excepted_endpoints,7896
+cpri_dfr_final,excepted_endpoints,7894
 cpri_dfr_final,exceptions,16
-cpri_dfr_final,hold_slack_ns,0.086136
+cpri_dfr_final,hold_slack_ns,0.099901
 cpri_dfr_final,max_delays_ns,8
 cpri_dfr_final,period_ns,8.138
-cpri_dfr_final,power_mw,55.4005
+cpri_dfr_final,power_mw,55.3233
 cpri_dfr_final,read_latency_spread,0
-cpri_dfr_final,setup_slack_ns,0.60972
+cpri_dfr_final,setup_slack_ns,0.688176
 cpri_dfr_final,synth_cells,35273
-cpri_dfr_final,timed_endpoints,36221
-cpri_dfr_final,wire_length_um,3.17813e+06
+cpri_dfr_final,timed_endpoints,36220
+cpri_dfr_final,wire_length_um,3.19955e+06
