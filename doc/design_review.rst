@@ -179,3 +179,34 @@ through it. Each is listed with its outcome on the design as it stood.
        included.
      - The insertion and skew script at both corners after routing
        (``make signoff``), and the sign-off command's clock tree check.
+
+Review of release 1.0
+---------------------
+
+A review of the release 1.0 records found two faults in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-19
+     - The worst-paths record said that every functional setup path misses
+       the limit by more than 0.6 ns, while the paths meet it with that much
+       slack.
+     - minor
+     - The sentence now says that they meet it.
+     - The worst-paths record's table of setup slacks, from the sign-off
+       reports.
+   * - DR-20
+     - The layout picture was 480 by 330 pixels, too small to read placement
+       or routing.
+     - minor
+     - ``make pictures`` draws each revision's routed layout and a placement
+       density map, 1,800 pixels wide, into ``runs/pictures``, and the
+       README shows the base's.
+     - The committed pictures of the release 1.1 layouts.

@@ -409,79 +409,79 @@ and the routed count is what sign-off reports. ``make count-cells`` sorts
 every placed cell of each routed layout into one class (fill and macros
 excluded), and fails on a cell that fits no class.
 
-.. list-table:: Placed cells by origin (runs: closure layouts)
+.. list-table:: Placed cells by origin (runs: area recovery)
    :header-rows: 1
 
    * - Class
      - Base
      - Final
    * - synthesized logic and flops
-     - 30,388
-     - 33,060
+     - 30,351
+     - 33,020
    * - of which scan flops swapped in
      - 6,732
      - 7,090
    * - clock tree, ``lnk_clk``
-     - 662
-     - 618
+     - 627
+     - 658
    * - clock tree, ``loc_clk``
-     - 689
-     - 703
+     - 667
+     - 696
    * - ``scan_en`` tree
      - 978
      - 1,031
    * - ``scan_mode`` tree
-     - 18
-     - 20
+     - 1
+     - 3
    * - hold cells at SRAM inputs
-     - 792
-     - 848
+     - 774
+     - 774
    * - hold cells at other endpoints
-     - 232
-     - 197
-   * - timing-driven placement and setup repair, buffers
-     - 3,320
-     - 3,562
+     - 230
+     - 253
+   * - placement and setup repair, buffers
+     - 3,267
+     - 3,596
    * - setup repair, logic rebuilt
-     - 117
-     - 215
+     - 122
+     - 296
    * - slew, capacitance and fanout repair
-     - 391
-     - 540
+     - 390
+     - 471
    * - port buffers
-     - 211
-     - 210
+     - 209
+     - 209
    * - tie cells
-     - 1,076
-     - 1,112
+     - 775
+     - 803
    * - antenna diodes
-     - 16
-     - 38
+     - 21
+     - 36
    * - placed total
-     - 38,890
-     - 42,154
+     - 38,412
+     - 41,846
 
-Each layout class has its cause. The two clock trees take about 1,350
+Each layout class has its cause. The two clock trees take about 1,300
 buffers for 6,750 registers, with leaves of up to eight registers as the
-kit's fanout limit allows. The scan enable tree
-drives 6,828 pins, eight to a buffer, on five levels. The memories' data and
-address inputs need about 0.39 ns of hold at the fast corner, which the hold
-cells pay. The kit's flops all have a reset pin, so every flop without a
-reset ties its pin high, and the tie cells are shared up to eight loads each.
-Timing-driven placement buffers long and heavily loaded nets before the
-tree is built.
+kit's fanout limit allows. The scan enable tree drives 6,828 pins, eight to
+a buffer, on five levels, the least the fanout limit allows. The memories'
+data and address inputs need about 0.34 ns of hold at the fast corner, which
+the hold cells pay, one or two delay cells an input. The kit's flops all have
+a reset pin, so every flop without a reset ties its pin high, and the tie
+cells serve exactly eight pins each, the least count possible. Placement and
+repair buffer long and heavily loaded nets, such as the two reset trees, the
+coefficient registers into the lanes' multipliers and the memories' read
+data, whose outputs may drive only 0.064 pF.
 
-The plan's placed size is therefore corrected to the measured 38,890 cells
-for the base and 42,154 for the final revision, about 7,400 and 6,900 over
-the synthesized netlists. Two classes were larger than their cause needed
-on the layouts of commit e80f2a8 and were fixed at their cause. The tree
-builder gave each SRAM tie pin its own tie cell again after the placement
-hook had shared them (3,051 tie cells, now 1,076), and timing-driven
-placement grew a chain-like scan enable tree of 1,232 cells on 27 levels
-(now 978 on 5). Together they removed 2,165 cells from the base and 2,428
-from the final revision (runs: placed size by cause). The buffers of
-timing-driven placement, about 3,300, are the largest class left, and are
-listed for later area recovery.
+The plan's placed size is therefore corrected to the measured 38,412 cells
+for the base and 41,846 for the final revision, about 6,900 and 7,800 over
+the customer's estimate. Release 1.1 took 478 and 308 cells off the
+release 1.0 layouts by sharing tie cells at the fanout limit, giving
+``scan_mode`` one buffer, padding hold with delay cells alone and giving
+spare setup slack back for power. The fanout
+limit, the port buffers and the memories' hold times leave at least about
+36,400 and 39,300 cells on this RTL, so the goals of 35,500 and 38,800 are
+not met (runs: area recovery).
 
 Floorplan
 ---------

@@ -184,9 +184,210 @@ One row per run that decided something. Timing is at the slow corner
      - 742,708 / 794,887
      - 54.6% / 56.0%
      - :doc:`release`
+   * - release 1.1, e1: placement keeps no buffers
+     - global route
+     - +0.590
+     - 0
+     - not read
+     - 562 gcell edges over adjusted capacity by 920 tracks
+     - not run
+     - 38,950
+     - 744,046
+     - 54.7%
+     - :doc:`area_recovery`
+   * - release 1.1, e2: ties at the fanout limit
+     - GDS, routed timing
+     - +0.645
+     - 0
+     - +0.080 (fast)
+     - 15 gcell edges over adjusted capacity by 15 tracks
+     - 0 (router)
+     - 38,410
+     - 740,063
+     - 54.6%
+     - :doc:`area_recovery`
+   * - release 1.1, e3: placement without timing
+     - global route
+     - +0.335
+     - 0
+     - not read
+     - 77 gcell edges over adjusted capacity by 77 tracks
+     - not run
+     - 38,976
+     - 744,835
+     - 54.7%
+     - :doc:`area_recovery`
+   * - release 1.1, e6: slack spent on area, no crosstalk cures
+     - global route
+     - +0.494
+     - 0
+     - not read
+     - 186 gcell edges over adjusted capacity by 189 tracks
+     - not run
+     - 38,857
+     - 739,539
+     - 54.5%
+     - :doc:`area_recovery`
+   * - release 1.1, e7: no crosstalk cures
+     - global route
+     - +0.557
+     - 0
+     - not read
+     - 16 gcell edges over adjusted capacity by 16 tracks
+     - not run
+     - 38,860
+     - 743,046
+     - 54.6%
+     - :doc:`area_recovery`
+   * - release 1.1, e8: useful skew 0.25 ns
+     - GDS, routed timing
+     - +0.799
+     - 0
+     - +0.071 (fast)
+     - 14 gcell edges over adjusted capacity by 15 tracks
+     - 0 (router)
+     - 38,213
+     - 738,512
+     - 54.5%
+     - :doc:`area_recovery`
+   * - release 1.1, e12: placement density 0.75
+     - global route
+     - +0.503
+     - 0
+     - not read
+     - 194 gcell edges over adjusted capacity by 195 tracks
+     - not run
+     - 38,452
+     - 740,716
+     - 54.6%
+     - :doc:`area_recovery`
+   * - release 1.1, e13: placement density 0.85
+     - global route
+     - +0.617
+     - 0
+     - not read
+     - 308 gcell edges over adjusted capacity by 448 tracks
+     - not run
+     - 38,413
+     - 737,379
+     - 54.5%
+     - :doc:`area_recovery`
+   * - release 1.1, e14: synthesis at high effort
+     - GDS, routed timing
+     - +0.579
+     - 0
+     - +0.087 (fast)
+     - 196 gcell edges over adjusted capacity by 205 tracks
+     - 0 (router)
+     - 39,046
+     - 743,559
+     - 54.7%
+     - :doc:`area_recovery`
+   * - release 1.1, A: scan_mode tree, useful skew, minimum-RC hold pass
+     - GDS, routed timing
+     - +0.705
+     - 0
+     - +0.089 (fast)
+     - 81 gcell edges over adjusted capacity by 81 tracks
+     - 0 (router)
+     - 38,789
+     - 741,843
+     - 54.6%
+     - :doc:`area_recovery`
+   * - release 1.1, B: as A without useful skew, base / final
+     - GDS, routed timing
+     - +0.707 / +0.694
+     - 0
+     - +0.094 / +0.082 (fast)
+     - 977 / 1,413 gcell edges over adjusted capacity by 2,184 / 4,559 tracks
+     - 0 (router)
+     - 38,639 / 41,937
+     - 743,267 / 793,551
+     - 54.6% / 56.0%
+     - :doc:`area_recovery`
+   * - release 1.1, C: hold pass margin 0.11 ns, base / final
+     - GDS, routed timing
+     - +0.707 / +0.694
+     - 0
+     - +0.111 / +0.092 (fast)
+     - as B
+     - 0 (router)
+     - 38,690 / 41,994
+     - 743,668 / 794,007
+     - 54.7% / 56.0%
+     - :doc:`area_recovery`
+   * - release 1.1, D: hold margin 0.03 ns after the tree
+     - GDS, routed timing
+     - +0.659
+     - 0
+     - +0.095 (fast)
+     - 783 gcell edges over adjusted capacity by 1,595 tracks
+     - 0 (router)
+     - 38,766
+     - 741,899
+     - 54.6%
+     - :doc:`area_recovery`
+   * - release 1.1, E: hold padded with delay cells, base / final (commit 348a2af)
+     - GDS, routed timing
+     - +0.717 / +0.691
+     - 0
+     - +0.104 / +0.098 (fast)
+     - 853 / 1,359 gcell edges over adjusted capacity by 1,926 / 4,567 tracks, none over real tracks
+     - 0 (router)
+     - 38,545 / 41,873
+     - 744,770 / 795,121
+     - 54.7% / 56.0%
+     - :doc:`area_recovery`
+   * - release 1.1, P: the routed repair's own area recovery
+     - GDS, routed timing
+     - +0.724 (router)
+     - 0
+     - not read
+     - as E
+     - 0 (router)
+     - not counted
+     - not counted
+     - not read
+     - :doc:`area_recovery`
+   * - release 1.1, F: E with power recovered after the tree, base / final (commit e0b4304)
+     - GDS, routed timing
+     - +0.482 / +0.688
+     - 0
+     - +0.101 / +0.100 (fast)
+     - 724 / 1,495 gcell edges over adjusted capacity by 1,310 / 4,814 tracks, none over real tracks
+     - 0 (router)
+     - 38,412 / 41,846
+     - 740,262 / 794,918
+     - 54.6% / 56.0%
+     - :doc:`area_recovery`
+   * - release 1.1, clean checkout (commit 3f9bce3): layouts of F, ``record`` failed on the old figures
+     - GDS of both, full sign-off of both, hand-off views, kit's extra DRC rules
+     - +0.482 / +0.688
+     - 0
+     - +0.101 / +0.100 (fast)
+     - as F
+     - 0, extra rules 0
+     - 38,412 / 41,846
+     - 740,262 / 794,918
+     - 54.6% / 56.0%
+     - :doc:`make_signoff`, :doc:`handoff`, :doc:`drc_extra_rules`, :doc:`worst_paths`
+   * - release 1.1, clean checkout (commit 61936b7), figures recorded: SIGNOFF OPEN, goals only
+     - GDS of both, full sign-off of both
+     - +0.482 / +0.688
+     - 0
+     - +0.101 / +0.100 (fast)
+     - as F
+     - 0
+     - 38,412 / 41,846
+     - 740,262 / 794,918
+     - 54.6% / 56.0%
+     - :doc:`make_signoff`
 
 Cell area is the placed standard-cell area without fill and macros, and the
-overflow is the router's last global-route figure. The rows before the change
+overflow is the router's last global-route figure. The release 1.1 rows come
+from ``make count-cells`` on each run's layout at the stage it reached, and
+their slacks from the flow's repair at global route or from the routed timing
+stage; their utilization counts the macros, as sign-off does. The rows before the change
 of build machine were read from rebuilds of their own commits at
 ``NUM_CORES=8`` (a8e0725 for the base, final and clean checkout rows, 34a951b
 for the first outline), which placed the same cell counts as the runs.

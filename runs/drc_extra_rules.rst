@@ -109,3 +109,35 @@ density. Both passed::
 ``make signoff`` does not run the extra rules. The layouts of commit
 b1ab187 are the last that passed them, and a layout change calls for
 another run of the two commands above.
+
+Third run: release 1.1 layouts
+------------------------------
+
+The release 1.1 layouts move cells near every SRAM pin row (tie cells,
+delay cells), so the extra rules were run again, without density, with the
+same two commands, on the layouts that the clean-checkout sign-off of
+commit 3f9bce3 built (design files of commit e0b4304)::
+
+    PASS  drc          3 of 3 items passed, 2722 s      (base)
+    PASS  drc          3 of 3 items passed, 2478 s      (final revision)
+        deck: ran 862 KLayout rules
+        gds/wires: 0 shapes of the database are missing from the GDS
+        gds/cells: 0 cells differ between the GDS and the database
+        note: density was not checked
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layouts
+     - Main deck and extra rules
+     - Density
+     - Time, base / final
+   * - release 1.1 (commit e0b4304)
+     - 0 markers in both
+     - not run
+     - 45 / 41 min
+
+The release 1.1 layouts are now the last that passed the extra rules. Both
+runs shared the machine with the sign-off of both revisions and the
+hand-offs. The second clean-checkout run (commit 61936b7) rebuilt the same
+layouts, with the same routed slacks and cell counts.

@@ -96,3 +96,48 @@ These were seen to fail earlier on a LEF without the ``smp_valid`` pin
 (``lib/bad_slow``) and a GDS without the ``frm_strobe`` label
 (``gds/pins``). The timing models warn that exceptions with ``-through`` or
 ``-to`` are left out: those are the crossing bounds, which have no port arc.
+
+Release 1.1
+-----------
+
+``make handoff`` and ``make final-handoff`` wrote every view of both
+revisions again from the release 1.1 layouts, in the clean checkout of
+commit 3f9bce3, whose design files are those of release 1.1 (commit
+e0b4304). Every check of the views passed, and so did the compare with
+release 1.0: the routed layout's outline, rows, tracks, pins (715 records),
+macros, blockages and grid, and the abstract's outline, pins (498 records)
+and obstructions, are equal to the extracts of release 1.0 in
+``runs/release_1.0``. The base took 5 min 18 s and the final revision 3 min
+50 s, beside other runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Base
+     - Final
+   * - GDS
+     - 57.0 MB
+     - 60.5 MB
+   * - LEF, pins
+     - 217
+     - 217
+   * - LEF, inputs with gate area and pins with diffusion area
+     - 97 and 136
+     - 97 and 153
+   * - netlist instances, without fill
+     - 38,422
+     - 41,856
+   * - SPEF total capacitance, slow / typical / fast
+     - 519.9 / 464.2 / 408.5 pF
+     - 567.9 / 507.1 / 446.2 pF
+   * - constraints
+     - six files, each timing every endpoint as the project's file does
+       (0 slacks differ by more than 1 ps)
+     - the same
+
+The SPEF totals, summed over the files' nets, equal sign-off's wire
+capacitance at each corner. The netlist counts the ten macros beside the
+38,412 and 41,846 placed cells. The pins with diffusion area changed with
+the port buffers and antenna diodes of the new layouts; the abstract's pin
+shapes did not.

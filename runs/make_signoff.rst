@@ -1,6 +1,124 @@
 Clean-checkout sign-off
 =======================
 
+Release 1.1
+-----------
+
+``make signoff`` ran on fresh clones with an empty build folder and an empty
+HOME, on a new machine whose build cache was empty, twice.
+
+The first run, of commit 3f9bce3, rebuilt both revisions to the same
+layouts as run F of the area recovery (38,412 and 41,846 placed cells,
+routed timing +0.4820 / +0.1006 ns and +0.6882 / +0.0999 ns), in 53 minutes
+7 seconds on 8 threads with other runs beside it. Every project check
+passed, and every sign-off check but two: the placed-cell goals, which are
+on the pending list, and ``record``, because ``runs/signoff.csv`` still held
+figures of an earlier layout::
+
+    FAIL  record       19 of 21 items passed                (base)
+        fail excepted_endpoints: 7370, recorded as 7372 (within 0.02)
+        fail setup_slack_ns: 0.482, recorded as 0.71652 (within 0.163)
+    FAIL  record       20 of 21 items passed                (final revision)
+        fail excepted_endpoints: 7894, recorded as 7896 (within 0.02)
+
+The figures were then recorded from the same layouts with
+``signoff run ... --only bench,size,placement,routing,power,slack,constrained,exceptions,sdc --record``
+for each revision, and committed (commit 61936b7). The second run, of that
+commit, is the release's:
+
+It rebuilt the same layouts again (the same cell counts and routed slacks)
+and passed in 47 minutes 18 seconds on 8 threads. Both revisions read
+SIGNOFF OPEN with only the placed-cell goals open, ``record`` found every
+figure within its tolerance of the committed ``runs/signoff.csv``, and every
+project step passed::
+
+    SIGNOFF OPEN cpri_dfr: 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN cpri_dfr_final: 30 passed; open: goals; not applicable: rebuilt, levels, faults
+    OPEN  goals        6 of 7 items passed          (each revision)
+        fail placed_cells: 38412 (at most 35500) [open: ...]
+        fail placed_cells: 41846 (at most 38800) [open: ...]
+    PASS  record       21 of 21 items passed        (each revision)
+    PASS  frozen       4 of 4 items passed          (final revision)
+    PASS  drc          3 of 3 items passed
+        note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time (s)
+   * - sign-off command, base
+     - OPEN (goals only)
+     - 1072
+   * - sign-off command, final revision
+     - OPEN (goals only)
+     - 1132
+   * - four-state reset check, RTL and synthesized netlist, each revision
+     - PASS
+     - 1 and 1
+   * - scan shift through all 16 chains, routed netlist, each revision
+     - PASS
+     - 1 and 1
+   * - clock insertion and skew, both corners, each revision
+     - PASS
+     - 47 and 52
+   * - floorplan and scan check, routed layout, each revision
+     - PASS
+     - 21 and 23
+   * - write latency, K28.5 in every lane, default and close maps
+     - PASS
+     - 1
+   * - revision compare, macros and supply shapes
+     - PASS
+     - 9
+   * - layout compare with release 1.0, each revision
+     - PASS, every record equal
+     - 1 and 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Final
+   * - placed cells
+     - 38,412
+     - 41,846
+   * - setup slack, slow corner (ns)
+     - +0.482
+     - +0.688
+   * - hold slack, fast corner (ns)
+     - +0.101
+     - +0.100
+   * - power on the workload (mW)
+     - 52.541
+     - 55.323
+   * - static IR drop, worse rail
+     - 0.051%
+     - 0.080%
+   * - ``lnk_clk`` insertion / skew, slow corner (ns)
+     - 2.264 / 0.487
+     - 1.843 / 0.355
+   * - ``loc_clk`` insertion / skew, slow corner (ns)
+     - 2.377 / 0.350
+     - 2.227 / 0.392
+   * - ``lnk_clk`` insertion / skew, fast corner (ns)
+     - 0.986 / 0.262
+     - 0.787 / 0.142
+   * - ``loc_clk`` insertion / skew, fast corner (ns)
+     - 0.989 / 0.166
+     - 0.966 / 0.152
+
+Because the goals are open, ``signoff run --release`` was not run for
+release 1.1. The hand-off views and the kit's extra DRC rules were run on
+the first run's layouts, which are the same (runs: hand-off views, DRC with
+the kit's extra rules).
+
+Release 1.0
+-----------
+
+
 ``make signoff`` ran on a fresh clone of commit c39ec4f with an empty build
 folder and an empty HOME, after the closure changes (held tie cells, the
 scan enable tree built by location, the routed timing stage and the final

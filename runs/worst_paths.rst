@@ -198,3 +198,61 @@ The removal checks of the reset synchronizers' outputs meet by more than
 0.34 ns. The flow's routed timing stage read the same worst setup and hold
 slacks as sign-off on both layouts (+0.6571 and +0.0360 ns on the base,
 +0.6097 and +0.0861 ns on the final revision).
+
+Release 1.1
+-----------
+
+The worst paths of the release 1.1 layouts, read by the same script from the
+reports of the clean-checkout sign-off (runs: clean-checkout sign-off,
+``build/signoff/cpri_dfr`` and ``build/signoff/cpri_dfr_final``). Slacks are
+in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base
+     - Final revision
+   * - setup, functional, slow corner, worst path
+     - +0.4820, ``u_loc.g_lane[1].u_lane.product_i[57]`` to ``sum_b_i[30]``,
+       the lane's multiply and add
+     - +0.6882, ``g_buf[3]`` memory (``B_DOUT[30]``) to
+       ``u_loc.g_lane[0].u_lane.capture[126]``, the delay buffer's
+       clock-to-output of 6.93 ns
+   * - setup, ``lnk_clk``
+     - +0.9343, ``u_ctrl.packet[65]`` to ``u_ctrl.cmd_write``, the packet
+       check
+     - +1.7949, ``u_unpack.sample_carrier[7]`` to ``u_wr_dist.wr_data[205]``,
+       the carrier select
+   * - setup, crossing (``set_max_delay 8.0``)
+     - +4.9044, ``u_cfg.cfg_kind[0]`` to ``u_cfg.regs_loaded``
+     - +5.1114, ``u_cfg.cfg_data[50]`` to ``u_cfg.coef_data[50]``
+   * - recovery, slow corner
+     - +2.5346, ``u_loc_rst.stages[1]`` to
+       ``u_loc.u_rd_ctrl.phase_written[14]``
+     - +2.3074, ``u_loc_rst.stages[1]`` to
+       ``u_loc.g_lane[0].u_lane.read_done``
+   * - hold, functional, fast corner, worst path
+     - +0.1006, ``u_cfg.coef_wait_addr[4]`` to ``u_cfg.cfg_addr[4]``
+     - +0.0999, ``g_buf[2].u_buf.ram_din[8]`` to the ``g_buf[2]`` memory,
+       behind one delay cell
+   * - hold at the memories' inputs, fast corner
+     - +0.1030 and more, the lane 0 coefficient memory's ``A_DIN``
+     - +0.1015 and more, the ``g_buf[2]`` and ``g_buf[4]`` memories
+   * - shift mode, the reset input's 8.0 ns bound
+     - +0.9315, ``lnk_rst_n`` to ``g_buf[7].u_buf.ram_addr[2]``
+     - +1.9087, ``loc_rst_n`` to ``u_loc.u_rd_ctrl.rd_addr[57]``
+   * - shift mode, shift paths at 40 ns
+     - +20.8454, ``ulk_rd_ready`` to ``u_ctrl.u_fifo.entry[122]``
+     - +21.2573, ``ulk_rd_ready`` to ``u_ctrl.u_fifo.entry[37]``
+
+The base's worst setup path moved from the delay buffers' read data to the
+lane's multiplier, because the power recovery after the tree
+(``repair_timing -recover_power 100``) downsizes cells on every path that
+has slack to give. Every functional setup path still meets the limit. The reset input's
+bound in the shift mode lost 0.52 ns on the base for the same reason. Hold
+at the fast corner rose from +0.036 and +0.086 ns to about +0.10 ns on both,
+the second hold pass's margin less the router's small difference from
+sign-off. The flow's routed timing stage read the same worst setup and hold
+slacks as sign-off on both layouts (+0.4820 and +0.1006 ns on the base,
++0.6882 and +0.0999 ns on the final revision).
