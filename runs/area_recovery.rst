@@ -44,7 +44,8 @@ Cells by class
      - 978
      - 1,031
      - 1,031
-     - 6,828 (7,193) enable pins at 8 loads a buffer, the least possible
+     - 6,828 (7,193) enable pins at 8 loads a buffer, the least the fanout
+       limit allows; slew 1.37 (1.60) ns of 2.51, delay 3.2 (3.0) ns of 40
    * - ``scan_mode`` tree
      - 18
      - 1
@@ -128,6 +129,19 @@ median. The base has 4,394 tie-high pins (3,734 reset pins of flops without a
 reset, and the memories' byte masks and delay pins) and 1,798 tie-low pins
 (the memories' unused inputs), so 550 and 225 ties are the least the fanout
 limit allows. The layout has exactly 775.
+
+**The scan_en tree** was sized by its slew and the shift period, read by
+``make scan-enable-report`` on sign-off's slow-corner parasitics of the
+clean-checkout run (commit 61936b7). On the base it drives 6,828 scan
+enable pins through 978 buffers on five levels, 7.97 loads a net. The worst
+slew at an enable pin is 1.370 ns against the library's limit of 2.507 ns,
+and the latest enable arrives 3.154 ns after the port, against the 40 ns
+shift period (final revision: 7,193 pins, 1,031 buffers, 1.600 ns and
+3.015 ns). Slew and period would let each buffer drive more pins, but the
+library's fanout limit of 8, which sign-off's electrical check holds every
+net to, does not: 854 leaf buffers are the fewest for 6,828 pins, and the
+tree above them adds 124. The tree was already at that bound, and was left
+as it is.
 
 **The scan_mode tree.** Repair had chained 12 to 18 buffers on the long wire
 from the ``scan_mode`` pin to the two reset bypass muxes, to shield their

@@ -36,30 +36,10 @@ foreach variable {DEF SDC} {
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
 if {$spef ne "" && ![file readable $spef]} { give_up "no readable SPEF at $spef" }
 
-# Read the libraries of one corner
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
-set suffix [dict get {slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C} fast {fast_1p32V_m40C fast_1p32V_m55C}} $corner]
-set libraries [list $platform/lib/sg13g2_stdcell_[lindex $suffix 0].lib]
-foreach macro $macros {
-    lappend libraries $sram/lib/${macro}_[lindex $suffix 1].lib
-}
-foreach library $libraries {
-    if {[catch {read_liberty $library} message]} { give_up "Liberty $library: $message" }
-}
-set lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
-foreach macro $macros {
-    lappend lefs $sram/lef/$macro.lef
-}
-foreach lef $lefs {
-    if {[catch {read_lef $lef} message]} { give_up "LEF $lef: $message" }
-}
+# Read the libraries of one corner and the layout
+source [file join [file dirname [info script]] read_corner.tcl]
 
-# Read the layout and its parasitics
-if {[catch {read_def $::env(DEF)} message]} { give_up "DEF $::env(DEF): $message" }
-set block [ord::get_db_block]
-if {$block eq "NULL"} { give_up "DEF $::env(DEF) holds no design" }
+# Read the constraints and the parasitics
 set micron [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 if {[catch {read_sdc $::env(SDC)} message]} { give_up "SDC $::env(SDC): $message" }
