@@ -382,6 +382,17 @@ One row per run that decided something. Timing is at the slow corner
      - 740,262 / 794,918
      - 54.6% / 56.0%
      - :doc:`make_signoff`
+   * - release 1.1, clean checkout (commit 0b1a435), repeat: SIGNOFF OPEN, goals only
+     - GDS of both, full sign-off of both
+     - +0.482 / +0.688
+     - 0
+     - +0.101 / +0.100 (fast)
+     - as F
+     - 0
+     - 38,412 / 41,846
+     - 740,262 / 794,918
+     - 54.6% / 56.0%
+     - :doc:`make_signoff`
 
 Cell area is the placed standard-cell area without fill and macros, and the
 overflow is the router's last global-route figure. The release 1.1 rows come

@@ -110,6 +110,12 @@ project step passed::
      - 0.989 / 0.166
      - 0.966 / 0.152
 
+A third run, of commit 0b1a435, which adds ``make scan-enable-report`` and
+gives the clock report and that report one script for reading a corner's
+views, rebuilt the same layouts and gave the same verdicts, the same
+project steps passing and the same clock figures, in 45 minutes 8 seconds.
+CI on a fresh clone of that commit passed its seven steps in 255 s.
+
 Because the goals are open, ``signoff run --release`` was not run for
 release 1.1. The hand-off views and the kit's extra DRC rules were run on
 the first run's layouts, which are the same (runs: hand-off views, DRC with
