@@ -344,9 +344,10 @@ Local registers
 
 These registers act in the ``loc_clk`` domain. The control unit keeps their
 master copies, and reads return the master copy. The five registers cross to
-the local domain together, as one transfer. A write to any of them sends all
-five from their master copies, and the local domain takes the five values in
-the same cycle.
+the local domain together, as one transfer, and so do the eight ``GAIN``
+registers of the final revision. A write to any of them sends them all from
+their master copies, and the local domain takes the values in the same
+cycle.
 
 .. list-table::
    :header-rows: 1
@@ -419,10 +420,19 @@ Link reset alone
   empties, ``ulk_rd_valid`` is 0, every link register and master copy takes
   its reset value and the slot maps return to the default. Every write-valid
   flag drops, so the read side freezes its loop and holds ``smp_valid`` at 0.
-  When the reset ends the control unit sends every local register again,
-  now with its reset value, and then the transfer that marks the local
-  configuration valid. The read side aligns again at the first frame
-  point after the link has locked.
+  What follows differs between the revisions of release 1.1 and those of
+  ECO 1 (release 1.2); see *Link reset alone in ECO 1* below.
+
+  Release 1.1: when the reset ends the control unit sends every local
+  register again, now with its reset value, and then the transfer that marks
+  the local configuration valid. The read side aligns again at the first
+  frame point after the link has locked, on those reset values. When software
+  then writes a ``READ_OFFSET`` that differs from 0, the read side slips at
+  the next strobe and sets ``STROBE_SLIP``, so the up-converter receives
+  samples at the wrong delay from the strobe from the lock until that slip.
+  With a ``FRAME_CYCLES`` other than its reset value the read side slips at
+  the first strobe after the lock even without a write, and sets
+  ``STROBE_MISSING`` as well.
 
 Local reset alone
   The read side stops, ``smp_valid`` is 0 and the loop's state is cleared.
@@ -441,6 +451,105 @@ at those two edges are ignored and inputs are taken from the third edge on.
 A K28.5 in the first cycle after a link reset is therefore not taken, and the
 aligner starts on the next one. A configuration transfer waits until the
 local domain is out of reset.
+
+Link reset alone in ECO 1
+-------------------------
+
+This section gives the behaviour of both ECO 1 revisions (release 1.2, base
+and final). It replaces the release 1.1 text above for them; everything else
+on this page holds for both releases.
+
+The cause of the release 1.1 behaviour is that a link reset returns the
+master copies to their reset values and the control unit then sends them to
+the local side, which overwrites a configuration that the link reset never
+touched. In ECO 1 the control unit does the reverse: it takes the local
+registers back into its master copies and sends nothing.
+
+Link reset alone
+  The reset acts on the link side as above. The local registers, the mark
+  that the local configuration is valid, the coefficients and their load
+  mask are kept. When the reset ends, and once the local side is out of
+  reset, the control unit loads every master copy (the five local registers,
+  and ``GAIN`` in the final revision) from the value that the local side
+  uses. It loads them at the first status transfer from the local side that
+  it takes seven or more link cycles after the reset ends, and confirms the
+  load at the next status transfer that is not the first since a local reset.
+  Until it has confirmed the load it starts no transfer to the local side, so
+  the local registers cannot change while it reads them. This takes at most
+  64 link cycles after the later of the two resets has ended, well inside the
+  66.7 us that the aligner needs to lock, so no packet can be executed before
+  it while the local side is out of reset. If the confirming status shows
+  that the local configuration is not valid (a local reset had cut off its
+  transfer), the control unit then sends the master copies and the valid
+  mark, as after a local reset.
+
+  While the local side is held in reset no status comes, and the load waits.
+  A write of a local register in that time ends the wait without a load,
+  because the master copies then hold what the local side must get. They
+  are sent, with the valid mark, when the local side leaves reset, so a
+  write made while the local reset is held past the lock is kept.
+
+  The read side aligns again at the first frame point after the link has
+  locked, on the values that software wrote before the reset. With the same
+  frame strobe, that frame point falls on the same local cycle of the frame
+  as before the reset, ``smp_sof`` comes in the same slot position, and the
+  delay from the strobe to the samples is the same. Writing the same value
+  to a local register changes nothing on the local side, so the re-lock
+  sequence of the integration notes, which writes every local register
+  again, sets no ``STROBE_SLIP``. A changed ``READ_OFFSET`` written after the
+  re-lock takes effect at the next strobe as a slip and sets
+  ``STROBE_SLIP``, as in release 1.1; a larger offset can also set
+  ``STROBE_MISSING`` once.
+
+  If the strobe is stopped during the reset, ``smp_valid`` stays 0 after the
+  re-lock until the next strobe, at which the read side aligns without a
+  slip.
+
+Reads of the local registers
+  A read returns the master copy. The master copy differs from the value
+  that the local side uses only in these windows, in none of which a read
+  can be executed or can see a value that the local side never takes:
+
+  * from a write of a local register until its transfer has been taken by
+    the local side, at most 24 link cycles when the bridge is idle;
+  * from a link reset until the load above is confirmed, when the master
+    copies hold their reset values and the aligner is not locked;
+  * from a local reset until the control unit has sent the master copies to
+    the local side again (within 256 link cycles, as in release 1.1), when
+    the local side holds its reset values.
+
+Link reset during a transfer to the local side
+  A transfer that the local side has taken before the reset takes effect
+  there, and the load brings its values into the master copies. A transfer
+  that it has not taken is lost, and the master copies get the values that
+  the local side kept. Either way the master copies equal what the local
+  side uses, and a write that was lost in the reset reads back as the old
+  value. A coefficient word that the local side has taken is finished, as
+  in release 1.1. A word that it has not taken, or one waiting behind it, is
+  lost, and the load mask does not show it, so write such phases again.
+
+Local reset during the re-lock
+  If the local reset begins before the local side has sent the status that
+  confirms the load, the control unit next takes a status that is the first
+  since that reset, so it loads the master copies again, now from the local
+  side's reset values, and sends them with the valid mark: the outcome is
+  that of both resets together, except that ``LOCAL_RESET_SEEN`` is set if
+  the control unit had taken a status after the link reset ended and before
+  the local reset. If the confirming status had already left
+  the local side, the load is confirmed with the values from before the
+  local reset, and they are sent to the local side as after a local reset
+  alone. In both cases the master copies end equal to what the local side
+  uses, and the coefficients must be written again.
+
+Both resets together
+  The first status transfer after the local reset is the first since that
+  reset, so the control unit loads the master copies from the local reset
+  values, sends them and the valid mark, and does not set
+  ``LOCAL_RESET_SEEN``. The outcome is that of release 1.1: reset values on
+  both sides.
+
+Local reset alone, power-up and the coefficient rule
+  Unchanged from release 1.1.
 
 Where requests meet
 -------------------
