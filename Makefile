@@ -175,6 +175,7 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)
 include $(ROOT)/scripts/ci.mk
 include $(ROOT)/eco/final/final.mk
+include $(ROOT)/eco/eco1/eco1.mk
 include $(ROOT)/scripts/signoff.mk
 include $(ROOT)/scripts/handoff.mk
 include $(ROOT)/scripts/count_cells.mk
