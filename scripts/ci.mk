@@ -9,7 +9,7 @@ PLACED_DEF = $(FLOW_BUILD)/3_place.def
 # Open tools that CI calls beside those of the tool include
 CI_OPEN_TOOLS = signoff openroad yosys verilator python3 make awk sha256sum realpath
 
-.PHONY: ci check-tools ci-flow ci-equivalence
+.PHONY: ci check-tools ci-flow ci-equivalence ci-eco1-bench
 
 # Run every step, then fail if any step failed
 ci:
@@ -22,6 +22,7 @@ ci:
 	-@$(CI_STEP) early signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/early
 	-@$(CI_STEP) floorplan env FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) scripts/check_floorplan.sh $(PLACED_DEF)
 	-@$(CI_STEP) latency $(MAKE) --no-print-directory -C tests/write_latency
+	-@$(CI_STEP) eco1_bench $(MAKE) --no-print-directory ci-eco1-bench
 	@echo "==== summary"
 	@awk -F '\t' '{ printf "%-12s %-5s %5d s\n", $$1, $$2, $$3; total += $$3 } $$2 != "PASS" { failed++ } \
 	  END { printf "%-12s %-5s %5d s\n", "total", "", total; exit failed > 0 }' $(CI_DIR)/steps.tsv
@@ -54,3 +55,10 @@ ci-equivalence: place
 	mkdir -p $(EQUIVALENCE_DIR)/in
 	ODB=$(PLACED_ODB) NETLIST=$(EQUIVALENCE_DIR)/in/placed.v $(PNR_RUN) scripts/write_placed_netlist.tcl
 	$(call EQ_CHECK,$(EQUIVALENCE_DIR))
+
+# Run the bench of both ECO 1 revisions on their patched RTL, and the reset
+# runs that stand outside it
+ci-eco1-bench: eco1-rtl eco1-final-rtl
+	signoff run signoff/$(DESIGN_NAME)_eco1.toml --only design,bench --out $(CI_DIR)/eco1_bench
+	signoff run signoff/$(DESIGN_NAME)_final_eco1.toml --only design,bench --out $(CI_DIR)/final_eco1_bench
+	$(MAKE) --no-print-directory -C tests/eco1_resets BUILD=$(CI_DIR)/eco1_resets

@@ -32,25 +32,36 @@ HANDOFF_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_st
 HANDOFF_SDC_DIR = $(ROOT)/constraints/handoff
 HANDOFF_SDC_CHECK = $(ROOT)/scripts/handoff_check_sdc.tcl
 
-.PHONY: handoff final-handoff
+HANDOFF_TARGETS = handoff final-handoff eco1-handoff eco1-final-handoff
+.PHONY: $(HANDOFF_TARGETS)
 
-# Revision and routed layout of each target
+# Revision, views and routed layout of each target
+# An ECO revision's views go in a folder of their own, and its layout and
+# abstract are compared with release 1.0's of the revision that it changes.
 handoff: REVISION = base
+handoff: VIEW_NAME = base
 handoff: LAYOUT = $(FLOW_BUILD)
 final-handoff: REVISION = final
+final-handoff: VIEW_NAME = final
 final-handoff: LAYOUT = $(abspath $(FINAL_FLOW_BUILD))
+eco1-handoff: REVISION = base
+eco1-handoff: VIEW_NAME = eco1
+eco1-handoff: LAYOUT = $(ECO1_FLOW)
+eco1-final-handoff: REVISION = final
+eco1-final-handoff: VIEW_NAME = final_eco1
+eco1-final-handoff: LAYOUT = $(ECO1_FINAL_FLOW)
 
 # Environment of every step
-handoff final-handoff: VIEWS = $(HANDOFF_DIR)/$(REVISION)
-handoff final-handoff: WORK = $(HANDOFF_SCRATCH)/$(REVISION)
-handoff final-handoff: STEP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) DESIGN_NAME=$(DESIGN_NAME) \
-	REVISION=$(REVISION) LAYOUT=$(LAYOUT) VIEWS=$(VIEWS) WORK=$(WORK) HANDOFF_CORNERS="$(HANDOFF_CORNERS)"
-handoff final-handoff: RUN = $(STEP_ENV) $(HANDOFF_STEPS)/run.sh
+$(HANDOFF_TARGETS): VIEWS = $(HANDOFF_DIR)/$(VIEW_NAME)
+$(HANDOFF_TARGETS): WORK = $(HANDOFF_SCRATCH)/$(VIEW_NAME)
+$(HANDOFF_TARGETS): STEP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) DESIGN_NAME=$(DESIGN_NAME) \
+	REVISION=$(VIEW_NAME) LAYOUT=$(LAYOUT) VIEWS=$(VIEWS) WORK=$(WORK) HANDOFF_CORNERS="$(HANDOFF_CORNERS)"
+$(HANDOFF_TARGETS): RUN = $(STEP_ENV) $(HANDOFF_STEPS)/run.sh
 
 # Views of one revision
 # The flow's own folders are only read. Each step stops the hand-off when it
 # fails, and keeps its tool's whole output in a log under WORK.
-handoff final-handoff:
+$(HANDOFF_TARGETS):
 	@echo "hand-off views of the $(REVISION) revision from $(LAYOUT)"
 	@$(STEP_ENV) $(HANDOFF_STEPS)/prepare.sh
 

@@ -9,9 +9,9 @@ OWN_ENV = env FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT)
 
 .PHONY: signoff
 
-# Build both revisions to GDS, then judge them one at a time
+# Build both revisions and their ECOs to GDS, then judge them one at a time
 # Every step runs and reports, and the target fails at the end if any failed.
-signoff: final final-layout
+signoff: final final-layout eco1-layout eco1-final-layout
 	@mkdir -p $(SIGNOFF_DIR)/steps
 	@rm -f $(SIGNOFF_DIR)/steps/steps.tsv
 	-@$(SIGNOFF_STEP) base signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_DIR)/$(DESIGN_NAME)
@@ -37,6 +37,29 @@ signoff: final final-layout
 	-@$(SIGNOFF_STEP) revisions $(MAKE) --no-print-directory final-compare
 	-@$(SIGNOFF_STEP) release_base $(MAKE) --no-print-directory layout-compare-def
 	-@$(SIGNOFF_STEP) release_final $(MAKE) --no-print-directory final-layout-compare-def
+	-@$(SIGNOFF_STEP) eco1 signoff run signoff/$(DESIGN_NAME)_eco1.toml --out $(SIGNOFF_DIR)/$(DESIGN_NAME)_eco1
+	-@$(SIGNOFF_STEP) final_eco1 signoff run signoff/$(DESIGN_NAME)_final_eco1.toml --out $(SIGNOFF_DIR)/$(DESIGN_NAME)_final_eco1
+	-@$(SIGNOFF_STEP) eco1_resets $(MAKE) --no-print-directory -C tests/eco1_resets BUILD=$(SIGNOFF_DIR)/eco1_resets
+	-@$(SIGNOFF_STEP) xcheck_eco1 $(MAKE) --no-print-directory -C tests/xcheck run \
+	  BUILD=$(SIGNOFF_DIR)/xcheck_eco1 SYNTH_NETLIST=$(abspath $(ECO1_NETLIST)) RTL_FILES="$(abspath $(ECO1_RTL_FILES))"
+	-@$(SIGNOFF_STEP) xcheck_final_eco1 $(MAKE) --no-print-directory -C tests/xcheck run \
+	  BUILD=$(SIGNOFF_DIR)/xcheck_final_eco1 SYNTH_NETLIST=$(abspath $(ECO1_FINAL_NETLIST)) \
+	  RTL_FILES="$(abspath $(ECO1_FINAL_RTL_FILES))"
+	-@$(SIGNOFF_STEP) scan_eco1 $(MAKE) --no-print-directory -C tests/scan_shift run \
+	  FLOW_BUILD=$(ECO1_FLOW) ODB=$(ECO1_RESULTS)/6_final.odb BUILD=$(SIGNOFF_DIR)/scan_eco1
+	-@$(SIGNOFF_STEP) scan_final_eco1 $(MAKE) --no-print-directory -C tests/scan_shift run \
+	  FLOW_BUILD=$(ECO1_FINAL_FLOW) ODB=$(ECO1_FINAL_RESULTS)/6_final.odb BUILD=$(SIGNOFF_DIR)/scan_final_eco1
+	-@$(SIGNOFF_STEP) clocks_eco1 $(OWN_ENV) scripts/clock_report.sh \
+	  --spef-slow $(SIGNOFF_DIR)/$(DESIGN_NAME)_eco1/$(SPEF_SLOW) --spef-fast $(SIGNOFF_DIR)/$(DESIGN_NAME)_eco1/$(SPEF_FAST) \
+	  $(ECO1_FLOW)/6_final.def
+	-@$(SIGNOFF_STEP) clocks_final_eco1 $(OWN_ENV) scripts/clock_report.sh \
+	  --spef-slow $(SIGNOFF_DIR)/$(DESIGN_NAME)_final_eco1/$(SPEF_SLOW) \
+	  --spef-fast $(SIGNOFF_DIR)/$(DESIGN_NAME)_final_eco1/$(SPEF_FAST) $(ECO1_FINAL_FLOW)/6_final.def
+	-@$(SIGNOFF_STEP) floorplan_eco1 $(OWN_ENV) scripts/check_floorplan.sh $(ECO1_FLOW)/6_final.def
+	-@$(SIGNOFF_STEP) floorplan_final_eco1 $(OWN_ENV) scripts/check_floorplan.sh $(ECO1_FINAL_FLOW)/6_final.def
+	-@$(SIGNOFF_STEP) release_eco1 $(LAYOUT_COMPARE) $(LAYOUT_REFERENCE)/$(DESIGN_NAME)_base.layout $(ECO1_FLOW)/6_final.def
+	-@$(SIGNOFF_STEP) release_final_eco1 $(LAYOUT_COMPARE) $(LAYOUT_REFERENCE)/$(DESIGN_NAME)_final.layout \
+	  $(ECO1_FINAL_FLOW)/6_final.def
 	@echo "==== sign-off summary"
 	@awk -F '\t' '{ printf "%-16s %-5s %6d s\n", $$1, $$2, $$3 } $$2 != "PASS" { failed++ } \
 	  END { exit failed > 0 }' $(SIGNOFF_DIR)/steps/steps.tsv
