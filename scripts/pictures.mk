@@ -32,3 +32,18 @@ pictures:
 	$(call draw_picture,flow/density_image.tcl,$(BASE_LAYOUT),$(DESIGN_NAME) base,$(DESIGN_NAME)_base_density)
 	$(call draw_picture,flow/image.tcl,$(FINAL_LAYOUT),$(DESIGN_NAME) final revision,$(DESIGN_NAME)_final_routed)
 	$(call draw_picture,flow/density_image.tcl,$(FINAL_LAYOUT),$(DESIGN_NAME) final revision,$(DESIGN_NAME)_final_density)
+
+.PHONY: eco1-pictures eco1-picture eco1-final-picture
+
+# Routed layout of each ECO 1 revision with the added cells marked
+eco1-pictures: eco1-picture eco1-final-picture
+
+eco1-picture: export ADDED = $(ECO1_RESULTS)/eco_added.txt
+eco1-picture:
+	@mkdir -p $(PICTURES_DIR) $(PICTURES_SCRATCH)
+	$(call draw_picture,eco/eco1/image.tcl,$(ECO1_FLOW),$(DESIGN_NAME) base after ECO 1,$(DESIGN_NAME)_eco1_routed)
+
+eco1-final-picture: export ADDED = $(ECO1_FINAL_RESULTS)/eco_added.txt
+eco1-final-picture:
+	@mkdir -p $(PICTURES_DIR) $(PICTURES_SCRATCH)
+	$(call draw_picture,eco/eco1/image.tcl,$(ECO1_FINAL_FLOW),$(DESIGN_NAME) final revision after ECO 1,$(DESIGN_NAME)_final_eco1_routed)

@@ -12,6 +12,7 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/Fill cell" visible false
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Shape Types/Routing/Vias" visible false
+gui::set_display_controls "Misc/Labels" visible true
 foreach layer {Metal2 Metal3 Metal4 Metal5} {
   gui::set_display_controls "Layers/$layer" color "#a0a0a040"
 }
@@ -29,7 +30,7 @@ foreach name $names {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
-  add_label -position [list $x $y] -anchor center -size 14 -color "#ff2020" "x"
+  add_label -position [list $x $y] -anchor center -size 20 -color "#ff3030" "+"
   incr marked
 }
 
