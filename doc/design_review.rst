@@ -210,3 +210,94 @@ A review of the release 1.0 records found two faults in them.
        density map, 1,800 pixels wide, into ``runs/pictures``, and the
        README shows the base's.
      - The committed pictures of the release 1.1 layouts.
+
+Review of ECO 1
+---------------
+
+The ECO 1 change was read by a reviewer who got only the interface
+specification, the integration notes' reset section and the RTL patches of
+both revisions, and who worked each reset case through cycle by cycle with
+the clocks 1000 ppm apart. The writer of the re-lock test, who had no part in
+the RTL, added three findings on the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-21
+     - Both resets, with the local reset held past the lock (power-up with
+       a late radio PLL): the load waited for a status, so local registers
+       written in that time were overwritten by the local reset values when
+       the local side came out, and the read side aligned on
+       ``READ_OFFSET`` 0.
+     - serious
+     - A local-register write ends a pending load without loading, because
+       a write can only come after the lock and the master copies then hold
+       what the local side must get. The specification says so.
+     - Test ``local_late`` of the ECO reset runs (``tests/eco1_resets``) on
+       both ECO revisions; it fails on the RTL without the fix.
+   * - DR-22
+     - A local reset during the re-lock after the control unit had taken a
+       status sets ``LOCAL_RESET_SEEN``, which the specification's "outcome
+       of both resets together" denied.
+     - minor
+     - The specification says when it is set, which also tells software to
+       reload the coefficients.
+     - Test ``relock_local`` of the ECO reset runs, with the local reset
+       starting 0 to 80 link cycles after the link reset: delays up to 26
+       give both resets' outcome, later ones keep the values and set
+       ``LOCAL_RESET_SEEN``, and reads match what the read side uses at
+       every delay.
+   * - DR-23
+     - The integration notes still gave release 1.1's re-lock sequence and
+       its slip.
+     - minor
+     - The notes give the ECO 1 behaviour and sequence beside release
+       1.1's.
+     - The ``link_reset`` run follows that sequence.
+   * - DR-24
+     - A coefficient word that the local side had not taken, or one
+       waiting behind it, is lost in a link reset, and the load mask does
+       not show it (as in release 1.1).
+     - minor
+     - The specification and the notes tell you to write those phases
+       again.
+     - Not tested: the bench cannot place a link reset inside a coefficient
+       transfer from the ports with certainty.
+   * - DR-25
+     - With the strobe stopped, ``smp_valid`` stays 0 after the re-lock
+       until the next strobe (as in release 1.1), which the specification
+       did not say.
+     - minor
+     - The specification says so.
+     - The second phase of the ``link_reset`` run, which stops the strobe.
+   * - DR-26
+     - The master copies now load the local registers straight across the
+       clock boundary, which no crossing entry named.
+     - minor
+     - A qualified crossing entry in each ECO configuration gives the
+       reason: no transfer to the local side starts while the load is due.
+       The paths are bounded by the 8 ns limit between the clocks.
+     - The sign-off command's crossings and constrained checks on both ECO
+       layouts.
+   * - DR-27
+     - Release 1.1's text named only a ``READ_OFFSET`` write as the cause of
+       the slip; with a ``FRAME_CYCLES`` other than the reset value the read
+       side slips at the first strobe after the lock even without a write,
+       and sets ``STROBE_MISSING`` too.
+     - minor
+     - The release 1.1 paragraph of the specification says so.
+     - The ``link_reset`` run of the ECO bench on release 1.1's RTL, which
+       fails with ``STICKY`` reading 0x18.
+   * - DR-28
+     - The specification did not say how the final revision's ``GAIN``
+       registers cross to the local side.
+     - minor
+     - The local registers' section says that they travel in the same
+       transfer as the five others.
+     - The ``gain`` and ``link_reset`` runs of the final revision.
