@@ -393,6 +393,50 @@ One row per run that decided something. Timing is at the slow corner
      - 740,262 / 794,918
      - 54.6% / 56.0%
      - :doc:`make_signoff`
+   * - ECO 1 base, first layout: new loads on the start nets
+     - routed, routed timing
+     - -0.790
+     - not read
+     - +0.098 (fast)
+     - not read
+     - 0
+     - not read
+     - not read
+     - not read
+     - :doc:`eco1`
+   * - ECO 1 base, far new loads behind buffers
+     - routed, full sign-off: slew fails on 3 pins
+     - +0.303
+     - 0
+     - +0.100 (fast)
+     - 8 gcell edges (ECO's global routes)
+     - 0
+     - not read
+     - not read
+     - not read
+     - :doc:`eco1`
+   * - ECO 1 base, long new nets buffered: SIGNOFF FAIL, record only
+     - routed, full sign-off
+     - +0.482
+     - 0
+     - +0.098 (fast)
+     - 9 gcell edges (ECO's global routes)
+     - 0
+     - 38,708
+     - 743,184
+     - 54.6%
+     - :doc:`eco1`
+   * - ECO 1 final revision, same scripts: SIGNOFF PASS
+     - routed, full sign-off
+     - +0.687
+     - 0
+     - +0.101 (fast)
+     - 15 gcell edges (ECO's global routes)
+     - 0
+     - 42,366
+     - 799,637
+     - 56.1%
+     - :doc:`eco1`
 
 Cell area is the placed standard-cell area without fill and macros, and the
 overflow is the router's last global-route figure. The release 1.1 rows come

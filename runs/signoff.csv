@@ -18,6 +18,25 @@ cpri_dfr,setup_slack_ns,0.482003
 cpri_dfr,synth_cells,32329
 cpri_dfr,timed_endpoints,34504
 cpri_dfr,wire_length_um,2.96654e+06
+cpri_dfr_eco1,bench_read_latency_cycles,8
+cpri_dfr_eco1,bench_samples_per_kcycle,2000
+cpri_dfr_eco1,bench_workload_end_ns,371096
+cpri_dfr_eco1,bench_workload_start_ns,125301
+cpri_dfr_eco1,cell_area_um2,743184
+cpri_dfr_eco1,core_area_um2,3.75049e+06
+cpri_dfr_eco1,die_area_um2,3.87367e+06
+cpri_dfr_eco1,die_aspect,1.5
+cpri_dfr_eco1,excepted_endpoints,7622
+cpri_dfr_eco1,exceptions,16
+cpri_dfr_eco1,hold_slack_ns,0.098334
+cpri_dfr_eco1,max_delays_ns,8
+cpri_dfr_eco1,period_ns,8.138
+cpri_dfr_eco1,power_mw,52.6226
+cpri_dfr_eco1,read_latency_spread,0
+cpri_dfr_eco1,setup_slack_ns,0.48218
+cpri_dfr_eco1,synth_cells,32556
+cpri_dfr_eco1,timed_endpoints,34516
+cpri_dfr_eco1,wire_length_um,3.06047e+06
 cpri_dfr_final,bench_read_latency_cycles,10
 cpri_dfr_final,bench_samples_per_kcycle,2000
 cpri_dfr_final,bench_workload_end_ns,371096
@@ -37,3 +56,22 @@ cpri_dfr_final,setup_slack_ns,0.688176
 cpri_dfr_final,synth_cells,35273
 cpri_dfr_final,timed_endpoints,36220
 cpri_dfr_final,wire_length_um,3.19955e+06
+cpri_dfr_final_eco1,bench_read_latency_cycles,10
+cpri_dfr_final_eco1,bench_samples_per_kcycle,2000
+cpri_dfr_final_eco1,bench_workload_end_ns,371096
+cpri_dfr_final_eco1,bench_workload_start_ns,125318
+cpri_dfr_final_eco1,cell_area_um2,799637
+cpri_dfr_final_eco1,core_area_um2,3.75049e+06
+cpri_dfr_final_eco1,die_area_um2,3.87367e+06
+cpri_dfr_final_eco1,die_aspect,1.5
+cpri_dfr_final_eco1,excepted_endpoints,8434
+cpri_dfr_final_eco1,exceptions,16
+cpri_dfr_final_eco1,hold_slack_ns,0.101446
+cpri_dfr_final_eco1,max_delays_ns,8
+cpri_dfr_final_eco1,period_ns,8.138
+cpri_dfr_final_eco1,power_mw,55.401
+cpri_dfr_final_eco1,read_latency_spread,0
+cpri_dfr_final_eco1,setup_slack_ns,0.686801
+cpri_dfr_final_eco1,synth_cells,35627
+cpri_dfr_final_eco1,timed_endpoints,36232
+cpri_dfr_final_eco1,wire_length_um,3.30575e+06
