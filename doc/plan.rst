@@ -261,6 +261,18 @@ side compares with the last status it took. The first status after a reset
 of either domain only sets the reference toggles. After a local reset that
 first status also sets ``LOCAL_RESET_SEEN``.
 
+In the ECO 1 revisions of release 1.2 a link reset alone sends nothing.
+Two new flops on ``lnk_clk`` hold the load as due and note that one load
+was made. While the load is due the control unit starts no transfer, and
+each status taken once the link side has warmed up loads the master copies
+from the local registers, which cross as quasi-static data. The next status
+that is not the first since a local reset confirms the load; a write to a
+local register ends it without a load. If the confirming status shows no
+valid configuration, the registers and the valid transfer are sent. The
+patch adds a two-way selection in front of each master copy bit and a term
+to each master copy's clock-gate enable, and leaves the local side as it
+was.
+
 Read control
 ^^^^^^^^^^^^
 

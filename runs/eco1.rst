@@ -38,6 +38,29 @@ Verilator, and ``link_reset`` also with seeds 2 to 7. Each new check was
 seen to fail once on a bad input: a 2-cycle transfer bound, a late write,
 and two RTL mutants that hide ``smp_sof`` or stop the re-lock.
 
+Mutants
+-------
+
+The sign-off command's mutant check on the first whole runs of both ECO
+levels drew one control mutant in the new logic that no run caught, in both
+revisions: ``!fresh`` inverted in ``reload_confirm``. With it an ordinary
+status never confirms the load after a link reset alone, so the control
+unit starts no transfer to the local side until software writes a local
+register, while the specification bounds that hold to 64 link cycles. The
+bench always rewrote the registers first, which ended the hold. The
+``link_reset`` run now writes one coefficient phase in use right after the
+re-lock, before any register write, and checks that at least 50 of about
+100 slots use the new word. With the mutant it fails in both revisions::
+
+    ERROR at 276139.1 ns: a slot read at local edge 33921 matches no step and phase of the model
+    ERROR at 279304.8 ns: only 0 slots checked on the new word of phase 0
+    BENCH FAIL 3 errors in run link_reset
+
+Neither reset run outside the bench catches it: ``local_late`` writes the
+registers, and ``relock_local`` accepts either outcome between its two ends.
+The other four survivors of each draw are those of release 1.1 (README,
+Status).
+
 The ECO
 -------
 

@@ -73,7 +73,7 @@
        if (packets[id].kind == PKT_READ && !packets[id].corrupt) begin
          packets[id].expect_known = regs.static_read(packets[id].address);
          packets[id].expect_value = regs.read(packets[id].address);
-@@ -532,6 +541,13 @@
+@@ -532,6 +541,18 @@
      int slips_seen = 0;
      int missing_seen = 0;
  
@@ -84,10 +84,24 @@
 +    int sofs_watched = 0;
 +    longint sof_delay = -1;
 +
++    // slots on a new coefficient word
++    int phase_watch = -1;
++    longint phase_watch_from = NEVER;
++    longint phase_watch_slots = 0;
++
      // throughput window
      bit count_on = 0;
      longint count_cycles = 0;
-@@ -1023,6 +1039,26 @@
+@@ -844,6 +865,8 @@
+           got_q[zero_carrier] == 0)
+         zero_slots++;
+       phases_used[tracks[0].p] = 1;
++      if (slot_read_edge >= phase_watch_from && tracks.size() == 1 && tracks[0].p == phase_watch)
++        phase_watch_slots++;
+ 
+       // read latency of every carrier after an alignment
+       if (first) begin
+@@ -1023,6 +1046,26 @@
        note($sformatf("read side stopped (%s)", why));
      endfunction
  
@@ -114,7 +128,7 @@
      function void local_check();
        longint e;
        longint t;
-@@ -1041,6 +1077,8 @@
+@@ -1041,6 +1084,8 @@
        if (!vif.smp_valid && (vif.smp_sof || vif.smp_slot != 0 || vif.smp_i0 != 0 || vif.smp_q0 != 0 || vif.smp_i1 != 0 || vif.smp_q1 != 0))
          fail($sformatf("sample outputs not zero while smp_valid is 0 (sof %b slot %0d %h %h %h %h)",
                         vif.smp_sof, vif.smp_slot, vif.smp_i0, vif.smp_q0, vif.smp_i1, vif.smp_q1));
@@ -123,7 +137,7 @@
        if (count_on) begin
          count_cycles++;
          if (vif.smp_valid)
-@@ -1156,7 +1194,7 @@
+@@ -1156,7 +1201,7 @@
  
      int last_read = -1;
  
@@ -132,7 +146,7 @@
        int index;
        int id;
        int waited;
-@@ -1178,7 +1216,7 @@
+@@ -1178,7 +1223,7 @@
        if (!ready_random && ready_level && rd_word_edges[index] - packets[id].lnk_edge > 8)
          fail($sformatf("read of %h returned %0d link cycles after its control word, limit 8",
                         address, rd_word_edges[index] - packets[id].lnk_edge));
@@ -141,7 +155,7 @@
          fail($sformatf("read of %h gave %h, expected %h", address, data, packets[id].expect_value));
      endtask
  
-@@ -1660,10 +1698,12 @@
+@@ -1660,10 +1705,12 @@
        longint hyperframe;
        longint stale_words;
        int count;
@@ -156,7 +170,7 @@
        for (int k = 0; k < SLOTS; k++)
          reg_write(16'(REG_MAP_SHADOW + k), 32'({3'((5 * (k / 8) + 2) % 8), 3'((3 * k + 5) % 8 == 2 ? 3 : (3 * k + 5) % 8)}));
        reg_write(REG_MAP_SWAP, 1);
-@@ -1699,9 +1739,6 @@
+@@ -1699,9 +1746,6 @@
        forget_samples();
        strobe_on = 0;
        regs.reset_link();
@@ -166,7 +180,7 @@
        note($sformatf("link reset until the K28.5 at link edge %0d", start_edge));
        count = lock_count;
        while (lnk_edges < start_edge - 1)
-@@ -1721,8 +1758,11 @@
+@@ -1721,8 +1765,11 @@
          fail("a read word from before the link reset was returned");
        expect_read(REG_CRC_ERRORS, 0, '1, "CRC_ERRORS after link reset");
        expect_read(REG_MAP_SHADOW + 3, 3, '1, "MAP_SHADOW 3 after link reset");
@@ -180,7 +194,7 @@
        check_maps("after the link reset");
        expect_stopped(1, "after the link reset");
        expect_sticky(0);
-@@ -1745,6 +1785,491 @@
+@@ -1745,6 +1792,540 @@
        expect_read(REG_CRC_ERRORS, 0, '1, "CRC_ERRORS");
      endtask
  
@@ -212,6 +226,51 @@
 +    function longint frame_edge(longint frame);
 +      return hf_edge[last_hf] + BF_CYCLES * (frame - HF_FRAMES * last_hf);
 +    endfunction
++
++    // Write a new word for the phase in use and check that the samples take it. Before a local register is
++    // written again after a link reset, the control unit can send the word only once it has confirmed its load.
++    task load_phase_in_use();
++      bit [63:0] mask;
++      bit [63:0] old_word;
++      bit [63:0] word;
++      int phase;
++      int count;
++      int id;
++
++      // take the phase of a slot read after the alignment
++      count = slots_checked;
++      for (int i = 0; i < 64 && slots_checked == count; i++)
++        @(negedge vif.loc_clk);
++      if (slots_checked == count || tracks.size() == 0) begin
++        fail("no slot checked to take the phase in use from");
++        return;
++      end
++      phase = tracks[0].p;
++
++      // pick a word that differs in some tap
++      mask = (64'd1 << (12 * taps)) - 1;
++      old_word = coef_versions[phase][coef_versions[phase].size() - 1].value;
++      do
++        word = random_coef_word();
++      while ((word & mask) == (old_word & mask));
++
++      reg_write(16'(REG_COEF + 2 * phase), word[31:0]);
++      id = send_packet(PKT_WRITE, 16'(REG_COEF + 2 * phase + 1), word[63:32], 0);
++      wait_sent(id);
++      phase_watch = phase;
++      phase_watch_from = certain_edge(coef_versions[phase][coef_versions[phase].size() - 1]);
++      phase_watch_slots = 0;
++      note($sformatf("new word of phase %0d written in basic frame %0d, in use from local edge %0d", phase,
++                     packets[id].frame, phase_watch_from));
++
++      // count the slots checked on it
++      wait_local_edge(phase_watch_from + 400);
++      if (phase_watch_slots < 50)
++        fail($sformatf("only %0d slots checked on the new word of phase %0d", phase_watch_slots, phase));
++      else
++        note($sformatf("%0d slots checked on the new word of phase %0d", phase_watch_slots, phase));
++      phase_watch = -1;
++    endtask
 +
 +    // Link reset alone in traffic with the frame strobe running. The read side must align again on its
 +    // old frame point, and the re-lock writes of unchanged values must not slip it.
@@ -288,11 +347,15 @@
 +      first_sof = sofs_watched;
 +
 +      // Read, let the read side align at the first frame point after the lock, as it can before slow
-+      // software writes, then write the same values again and read
++      // software writes, load one coefficient phase, then write the same values again and read
 +      check_local_values(addresses, values, "after the re-lock");
 +      point = strobe_next;
 +      while (point < lock_loc_edge + 24)
 +        point += frame_cycles_cfg;
++      while (!running && loc_edges < point + read_offset_cfg + latency + 8)
++        @(negedge vif.loc_clk);
++      if (running)
++        load_phase_in_use();
 +      wait_local_edge(point + read_offset_cfg + latency + 8);
 +      if (!running)
 +        fail("the read side has not aligned at the first frame point after the re-lock");
@@ -672,7 +735,7 @@
      // Pulse the local reset; a strobe is sampled in the first cycle after it
      task pulse_local_reset(int length, bit hold_for_packet, int packet);
        longint release_edge;
-@@ -2303,6 +2828,7 @@
+@@ -2303,6 +2884,7 @@
          test_name = "workload";
        void'($value$plusargs("seed=%d", seed));
        void'($value$plusargs("period_ns=%f", period_ns));
@@ -680,7 +743,7 @@
        rng = rng ^ {seed, ~seed};
        repeat (8)
          void'(random32());
-@@ -2327,6 +2853,8 @@
+@@ -2327,6 +2909,8 @@
          lnk_period_ns = period_ns / 1.001;
        if (test_name == "link_slow")
          lnk_period_ns = period_ns * 1.001;
@@ -689,7 +752,7 @@
        if (test_name == "offset")
          lnk_period_ns = period_ns * 1.0004;
        note($sformatf("run %s, seed %0d, local period %0.4f ns, link period %0.5f ns", test_name, seed, period_ns,
-@@ -2359,6 +2887,8 @@
+@@ -2359,6 +2943,8 @@
          "map_swap": run_map_swap();
          "strobe": run_strobe();
          "offset": run_offset();
