@@ -62,7 +62,7 @@ $(HANDOFF_TARGETS): RUN = $(STEP_ENV) $(HANDOFF_STEPS)/run.sh
 # The flow's own folders are only read. Each step stops the hand-off when it
 # fails, and keeps its tool's whole output in a log under WORK.
 $(HANDOFF_TARGETS):
-	@echo "hand-off views of the $(REVISION) revision from $(LAYOUT)"
+	@echo "hand-off views of the $(VIEW_NAME) revision from $(LAYOUT)"
 	@$(STEP_ENV) $(HANDOFF_STEPS)/prepare.sh
 
 	@echo "writing the netlist"
@@ -108,4 +108,4 @@ $(HANDOFF_TARGETS):
 
 	@echo "writing the manifest"
 	@SDC_DIR=$(patsubst $(ROOT)/%,%,$(HANDOFF_SDC_DIR)) $(STEP_ENV) $(HANDOFF_STEPS)/manifest.sh
-	@echo "hand-off views of the $(REVISION) revision: done"
+	@echo "hand-off views of the $(VIEW_NAME) revision: done"
