@@ -426,7 +426,7 @@ One row per run that decided something. Timing is at the slow corner
      - 743,184
      - 54.6%
      - :doc:`eco1`
-   * - ECO 1 final revision, same scripts: SIGNOFF PASS
+   * - ECO 1 final revision, same scripts: SIGNOFF PASS, working tree
      - routed, full sign-off
      - +0.687
      - 0
@@ -437,6 +437,17 @@ One row per run that decided something. Timing is at the slow corner
      - 799,637
      - 56.1%
      - :doc:`eco1`
+   * - release 1.2, clean checkout (commit 1f04188): ECO levels SIGNOFF PASS, 1.1 levels OPEN on goals only
+     - GDS of all four, full sign-off of all four
+     - +0.482 / +0.687 (ECO)
+     - 0
+     - +0.098 / +0.101 (fast, ECO)
+     - 9 / 15 gcell edges (ECO's global routes)
+     - 0
+     - 38,708 / 42,366
+     - 743,184 / 799,637
+     - 54.6% / 56.1%
+     - :doc:`make_signoff`, :doc:`release_1.2`
 
 Cell area is the placed standard-cell area without fill and macros, and the
 overflow is the router's last global-route figure. The release 1.1 rows come

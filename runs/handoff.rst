@@ -141,3 +141,37 @@ capacitance at each corner. The netlist counts the ten macros beside the
 38,412 and 41,846 placed cells. The pins with diffusion area changed with
 the port buffers and antenna diodes of the new layouts; the abstract's pin
 shapes did not.
+
+Release 1.2
+-----------
+
+``make eco1-handoff`` and ``make eco1-final-handoff`` wrote every view of
+both ECO 1 revisions in the clean checkout of commit 1f04188, from the
+layouts of its ``make signoff``, one after the other in about 4 min 50 s
+and 4 min 35 s (from the files' times) while the release run of the base
+ECO level shared the machine.
+Every check of the views passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base ECO 1
+     - Final ECO 1
+   * - layout compare with release 1.0: outline, pins, macros, grid
+     - every record equal (715 pin records)
+     - every record equal (715 pin records)
+   * - abstract compare with release 1.0: outline, pins, obstructions
+     - every record equal (498 pin records)
+     - every record equal (498 pin records)
+   * - abstract antenna areas against the layout
+     - 97 gate and 136 diffusion areas equal
+     - 97 gate and 153 diffusion areas equal
+   * - constraints of each mode and corner against the project's
+     - largest difference 0.000000 ns over 34,300 (func) and 31,300
+       (shift) endpoints
+     - largest difference 0.000000 ns over 35,952 (func) and 32,818
+       (shift) endpoints
+   * - GDS
+     - 57.7 MB
+     - 61.5 MB

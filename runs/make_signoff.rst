@@ -1,6 +1,110 @@
 Clean-checkout sign-off
 =======================
 
+Release 1.2
+-----------
+
+``make signoff`` ran on a fresh clone of commit 1f04188 with an empty build
+folder and an empty HOME. It rebuilt release 1.1's two layouts, byte for
+byte the DEFs of the working tree, then both ECOs on them, again the same
+DEFs, and judged the four levels one at a time, in 100 minutes 43 seconds on
+8 threads, with CI beside it for 8 of them. Every one of the 27 steps
+passed::
+
+    SIGNOFF OPEN cpri_dfr (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN cpri_dfr_final (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cpri_dfr_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cpri_dfr_final_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+The release 1.1 levels read as before, open on their placed-cell goals
+alone. At both ECO levels ``record`` found every figure within its
+tolerance, ``frozen`` passed its seven items with the removed gates listed,
+and ``goals`` passed its ten, the ECO's four among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time (s)
+   * - sign-off command, base and final revision
+     - OPEN (goals only)
+     - 1210 and 1104
+   * - sign-off command, base ECO 1 and final ECO 1
+     - PASS
+     - 1147 and 1296
+   * - ECO 1 reset runs, ``local_late`` and ``relock_local`` on both
+     - PASS
+     - 42
+   * - four-state reset check, RTL and synthesized netlist, each of four
+     - PASS
+     - 1, 1, 1, 0
+   * - scan shift through all 16 chains, routed netlist, each of four
+     - PASS
+     - 3, 3, 4, 2
+   * - clock insertion and skew, both corners, each of four
+     - PASS
+     - 73, 76, 74, 81
+   * - floorplan and scan check, routed layout, each of four
+     - PASS
+     - 27, 32, 37, 43
+   * - write latency, revision compare
+     - PASS
+     - 3, 12
+   * - layout compare with release 1.0, each of four
+     - PASS, every record equal
+     - 2, 2, 3, 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base ECO 1
+     - Final ECO 1
+   * - placed cells
+     - 38,708
+     - 42,366
+   * - setup slack, slow corner (ns)
+     - +0.482
+     - +0.687
+   * - hold slack, fast corner (ns)
+     - +0.098
+     - +0.101
+   * - power on the workload (mW)
+     - 52.623
+     - 55.401
+   * - static IR drop, worse rail
+     - 0.051%
+     - 0.080%
+   * - ``lnk_clk`` insertion / skew, slow corner (ns)
+     - 2.279 / 0.488
+     - 1.862 / 0.368
+   * - ``loc_clk`` insertion / skew, slow corner (ns)
+     - 2.392 / 0.361
+     - 2.234 / 0.394
+   * - ``lnk_clk`` insertion / skew, fast corner (ns)
+     - 0.992 / 0.262
+     - 0.793 / 0.144
+   * - ``loc_clk`` insertion / skew, fast corner (ns)
+     - 0.993 / 0.168
+     - 0.969 / 0.153
+   * - cells added, removed, moved, resized
+     - 310, 14, 0, 0
+     - 532, 12, 0, 0
+   * - nets rerouted
+     - 514
+     - 969
+   * - mutants caught, all and control logic
+     - 86.7%, 100%
+     - 86.7%, 100%
+
+CI on a fresh clone of the same commit passed its eight steps in 476 s, the
+ECO benches and reset runs among them (97 s).
+
+``signoff run --release`` then passed on both ECO levels in the same clone,
+in 20 min 45 s and 29 min 17 s, and ``make eco1-handoff`` and ``make
+eco1-final-handoff`` passed every view check there (runs: release 1.2).
+
 Release 1.1
 -----------
 
