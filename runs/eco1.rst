@@ -34,7 +34,10 @@ the specification of release 1.1 predicts:
 The final revision fails the same way (``smp_sof`` 14 edges after the strobe
 where 109 are expected, the twelve changed registers, ``STICKY`` 0x18). On
 the ECO 1 RTL every run of both benches passes, in the simulator and in
-Verilator, and ``link_reset`` also with seeds 2 to 7. Each new check was
+Verilator, and ``link_reset`` also with seeds 2 to 7. Sign-off's ``gatesim``
+check then ran every run on the patched RTL's netlist and on the ECO's
+routed netlist, from random starts and from all ones, and all passed (22
+items on the base, 24 on the final revision, in the clean-checkout run). Each new check was
 seen to fail once on a bad input: a 2-cycle transfer bound, a late write,
 and two RTL mutants that hide ``smp_sof`` or stop the re-lock.
 
