@@ -141,3 +141,31 @@ The release 1.1 layouts are now the last that passed the extra rules. Both
 runs shared the machine with the sign-off of both revisions and the
 hand-offs. The second clean-checkout run (commit 61936b7) rebuilt the same
 layouts, with the same routed slacks and cell counts.
+
+Release 1.2
+-----------
+
+The ECO adds cells and wires to both release 1.1 layouts, so the extra
+rules were run again, without density, on the ECO 1 layouts that ``make``
+builds, byte for byte those of the release's clean checkout (commit
+1f04188). The base's configuration took them with
+``-D build=build/eco1/flow`` and the final revision's with
+``-D build=build/eco1_final/flow``::
+
+    PASS  drc          3 of 3 items passed, 3061 s      (base ECO 1)
+    PASS  drc          3 of 3 items passed, 3257 s      (final ECO 1)
+        note: density was not checked
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layouts
+     - Main deck and extra rules
+     - Density
+     - Time, base / final
+   * - release 1.2, ECO 1 (commit 1f04188)
+     - 0 markers in both
+     - not run
+     - 51 / 54 min
+
+Both runs shared the machine with the release runs of the ECO levels.
