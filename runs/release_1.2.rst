@@ -2,7 +2,7 @@ Release 1.2
 ===========
 
 Release 1.2 was built from a fresh clone of commit 1f04188, with
-``../shared`` beside it for the lock check, an empty build folder and an
+the locked files beside it for the lock check, an empty build folder and an
 empty HOME. The commits after it change documents and run records only. The
 steps ran in that clone, the sign-off runs one after another:
 
