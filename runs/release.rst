@@ -2,7 +2,7 @@ Release 1.0
 ===========
 
 Release 1.0 was built from a fresh clone of commit c39ec4f, with
-``../shared`` beside it for the lock check, an empty build folder and an
+the locked files beside it for the lock check, an empty build folder and an
 empty HOME. The commits after it change documents and run records only.
 The steps ran one after another in that clone:
 
