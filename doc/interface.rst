@@ -255,8 +255,8 @@ Link registers
    * - 0x0000
      - ``ID``
      - RO
-     - 0xCDF001\ *TT*
-     - [31:16] 0xCDF0, [15:8] revision (1 base, 2 final), [7:0] ``TAPS``
+     - 0xCDF0\ *RR*\ 03
+     - [31:16] 0xCDF0, [15:8] revision *RR* (see Revision field), [7:0] ``TAPS``
    * - 0x0001
      - ``LINK_STATUS``
      - RO
@@ -550,6 +550,60 @@ Both resets together
 
 Local reset alone, power-up and the coefficient rule
   Unchanged from release 1.1.
+
+Revision field
+--------------
+
+Bits [15:8] of ``ID`` tell software which revision it talks to. Bits [3:0]
+are 1 for the base revision and 2 for the final revision, and software must
+take the register map and the behaviour from them alone. Bits [7:4] count,
+in binary, the metal-only changes made on the base layers of release 1.3,
+which ECO 2 laid down; they change no register and no behaviour. A later
+change of the base layers starts the count at 0 again. Software reads ``ID``
+like any other register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Revision
+     - ``ID[15:8]``
+     - ``ID``
+   * - 1.1
+     - base
+     - 0x01
+     - 0xCDF00103
+   * - 1.1
+     - final
+     - 0x02
+     - 0xCDF00203
+   * - 1.2 (ECO 1)
+     - base
+     - 0x01
+     - 0xCDF00103
+   * - 1.2 (ECO 1)
+     - final
+     - 0x02
+     - 0xCDF00203
+   * - 1.3 (ECO 3)
+     - base
+     - 0x11
+     - 0xCDF01103
+   * - 1.3 (ECO 3)
+     - final
+     - 0x12
+     - 0xCDF01203
+
+Releases 1.1 and 1.2 read the same, so software can't tell them apart by
+``ID``. The ECO 2 database between them and release 1.3 is no release and
+reads as release 1.2, since ECO 2 changes no function.
+
+From ECO 2 on, each of the eight bits of the field is driven by one of a pair
+of cells that lie side by side, one tied high and one tied low. A metal-only
+change can therefore set any bit to either value by moving its wire from one
+cell of the pair to the other, without touching the base layers. ECO 3 sets
+bit 4 in both revisions this way. Bits [31:16] and [7:0] are constants of the
+logic and can't be changed in metal alone.
 
 Where requests meet
 -------------------
