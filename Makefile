@@ -176,6 +176,8 @@ clean-flow:
 include $(ROOT)/scripts/ci.mk
 include $(ROOT)/eco/final/final.mk
 include $(ROOT)/eco/eco1/eco1.mk
+include $(ROOT)/eco/eco2/eco2.mk
+include $(ROOT)/eco/eco3/eco3.mk
 include $(ROOT)/scripts/signoff.mk
 include $(ROOT)/scripts/handoff.mk
 include $(ROOT)/scripts/count_cells.mk

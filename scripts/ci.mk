@@ -9,7 +9,7 @@ PLACED_DEF = $(FLOW_BUILD)/3_place.def
 # Open tools that CI calls beside those of the tool include
 CI_OPEN_TOOLS = signoff openroad yosys verilator python3 make awk sha256sum realpath
 
-.PHONY: ci check-tools ci-flow ci-equivalence ci-eco1-bench
+.PHONY: ci check-tools ci-flow ci-equivalence ci-eco1-bench ci-eco23-bench
 
 # Run every step, then fail if any step failed
 ci:
@@ -23,6 +23,7 @@ ci:
 	-@$(CI_STEP) floorplan env FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) scripts/check_floorplan.sh $(PLACED_DEF)
 	-@$(CI_STEP) latency $(MAKE) --no-print-directory -C tests/write_latency
 	-@$(CI_STEP) eco1_bench $(MAKE) --no-print-directory ci-eco1-bench
+	-@$(CI_STEP) eco23_bench $(MAKE) --no-print-directory ci-eco23-bench
 	@echo "==== summary"
 	@awk -F '\t' '{ printf "%-12s %-5s %5d s\n", $$1, $$2, $$3; total += $$3 } $$2 != "PASS" { failed++ } \
 	  END { printf "%-12s %-5s %5d s\n", "total", "", total; exit failed > 0 }' $(CI_DIR)/steps.tsv
@@ -62,3 +63,11 @@ ci-eco1-bench: eco1-rtl eco1-final-rtl
 	signoff run signoff/$(DESIGN_NAME)_eco1.toml --only design,bench --out $(CI_DIR)/eco1_bench
 	signoff run signoff/$(DESIGN_NAME)_final_eco1.toml --only design,bench --out $(CI_DIR)/final_eco1_bench
 	$(MAKE) --no-print-directory -C tests/eco1_resets BUILD=$(CI_DIR)/eco1_resets
+
+# Run the bench of the ECO 2 and ECO 3 levels on their patched RTL
+ECO23_LEVELS = eco2 final_eco2 eco3 final_eco3
+
+ci-eco23-bench: eco2-rtl eco2-final-rtl eco3-rtl eco3-final-rtl
+	for level in $(ECO23_LEVELS); do \
+	  signoff run signoff/$(DESIGN_NAME)_$$level.toml --only design,bench --out $(CI_DIR)/$${level}_bench || exit 1; \
+	done

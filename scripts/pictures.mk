@@ -47,3 +47,18 @@ eco1-final-picture: export ADDED = $(ECO1_FINAL_RESULTS)/eco_added.txt
 eco1-final-picture:
 	@mkdir -p $(PICTURES_DIR) $(PICTURES_SCRATCH)
 	$(call draw_picture,eco/eco1/image.tcl,$(ECO1_FINAL_FLOW),$(DESIGN_NAME) final revision after ECO 1,$(DESIGN_NAME)_final_eco1_routed)
+
+.PHONY: eco2-pictures eco2-picture eco2-final-picture
+
+# Routed layout of each ECO 2 revision with the spare islands marked
+eco2-pictures: eco2-picture eco2-final-picture
+
+eco2-picture: export SPARES = $(ECO2_RESULTS)/eco_spares.tsv
+eco2-picture:
+	@mkdir -p $(PICTURES_DIR) $(PICTURES_SCRATCH)
+	$(call draw_picture,eco/eco2/image.tcl,$(ECO2_FLOW),$(DESIGN_NAME) base after ECO 2,$(DESIGN_NAME)_eco2_routed)
+
+eco2-final-picture: export SPARES = $(ECO2_FINAL_RESULTS)/eco_spares.tsv
+eco2-final-picture:
+	@mkdir -p $(PICTURES_DIR) $(PICTURES_SCRATCH)
+	$(call draw_picture,eco/eco2/image.tcl,$(ECO2_FINAL_FLOW),$(DESIGN_NAME) final revision after ECO 2,$(DESIGN_NAME)_final_eco2_routed)

@@ -9,9 +9,25 @@ OWN_ENV = env FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT)
 
 .PHONY: signoff
 
+# Sign-off and the project's checks of one level of ECO 2 or ECO 3: $(1) the
+# level, $(2) its variable prefix, $(3) the revision of release 1.0 that it
+# keeps the pins and outline of
+define eco_level_steps
+	-@$(SIGNOFF_STEP) $(1) signoff run signoff/$(DESIGN_NAME)_$(1).toml --out $(SIGNOFF_DIR)/$(DESIGN_NAME)_$(1)
+	-@$(SIGNOFF_STEP) xcheck_$(1) $(MAKE) --no-print-directory -C tests/xcheck run \
+	  BUILD=$(SIGNOFF_DIR)/xcheck_$(1) SYNTH_NETLIST=$(abspath $($(2)_NETLIST)) RTL_FILES="$(abspath $($(2)_RTL_FILES))"
+	-@$(SIGNOFF_STEP) scan_$(1) $(MAKE) --no-print-directory -C tests/scan_shift run \
+	  FLOW_BUILD=$($(2)_FLOW) ODB=$($(2)_RESULTS)/6_final.odb BUILD=$(SIGNOFF_DIR)/scan_$(1)
+	-@$(SIGNOFF_STEP) clocks_$(1) $(OWN_ENV) scripts/clock_report.sh \
+	  --spef-slow $(SIGNOFF_DIR)/$(DESIGN_NAME)_$(1)/$(SPEF_SLOW) --spef-fast $(SIGNOFF_DIR)/$(DESIGN_NAME)_$(1)/$(SPEF_FAST) \
+	  $($(2)_FLOW)/6_final.def
+	-@$(SIGNOFF_STEP) floorplan_$(1) $(OWN_ENV) scripts/check_floorplan.sh $($(2)_FLOW)/6_final.def
+	-@$(SIGNOFF_STEP) release_$(1) $(LAYOUT_COMPARE) $(LAYOUT_REFERENCE)/$(DESIGN_NAME)_$(3).layout $($(2)_FLOW)/6_final.def
+endef
+
 # Build both revisions and their ECOs to GDS, then judge them one at a time
 # Every step runs and reports, and the target fails at the end if any failed.
-signoff: final final-layout eco1-layout eco1-final-layout
+signoff: final final-layout eco1-layout eco1-final-layout eco2-layout eco2-final-layout eco3-layout eco3-final-layout
 	@mkdir -p $(SIGNOFF_DIR)/steps
 	@rm -f $(SIGNOFF_DIR)/steps/steps.tsv
 	-@$(SIGNOFF_STEP) base signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_DIR)/$(DESIGN_NAME)
@@ -60,6 +76,12 @@ signoff: final final-layout eco1-layout eco1-final-layout
 	-@$(SIGNOFF_STEP) release_eco1 $(LAYOUT_COMPARE) $(LAYOUT_REFERENCE)/$(DESIGN_NAME)_base.layout $(ECO1_FLOW)/6_final.def
 	-@$(SIGNOFF_STEP) release_final_eco1 $(LAYOUT_COMPARE) $(LAYOUT_REFERENCE)/$(DESIGN_NAME)_final.layout \
 	  $(ECO1_FINAL_FLOW)/6_final.def
+	$(call eco_level_steps,eco2,ECO2,base)
+	$(call eco_level_steps,final_eco2,ECO2_FINAL,final)
+	$(call eco_level_steps,eco3,ECO3,base)
+	$(call eco_level_steps,final_eco3,ECO3_FINAL,final)
+	-@$(SIGNOFF_STEP) eco23_resets $(MAKE) --no-print-directory -C tests/eco1_resets BUILD=$(SIGNOFF_DIR)/eco23_resets \
+	  REVISIONS="eco2 eco2_final eco3 eco3_final"
 	@echo "==== sign-off summary"
 	@awk -F '\t' '{ printf "%-16s %-5s %6d s\n", $$1, $$2, $$3 } $$2 != "PASS" { failed++ } \
 	  END { exit failed > 0 }' $(SIGNOFF_DIR)/steps/steps.tsv

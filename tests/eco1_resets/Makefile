@@ -14,6 +14,10 @@ BUILD ?= $(ROOT)/build/eco1_resets
 # Patched copies by revision
 SOURCES_eco1 = $(ECO1_BUILD)/src
 SOURCES_eco1_final = $(ECO1_FINAL_BUILD)/src
+SOURCES_eco2 = $(ROOT)/build/eco2/src
+SOURCES_eco2_final = $(ROOT)/build/eco2_final/src
+SOURCES_eco3 = $(ROOT)/build/eco3/src
+SOURCES_eco3_final = $(ROOT)/build/eco3_final/src
 
 REVISIONS = eco1 eco1_final
 TESTS = local_late relock_local
@@ -48,7 +52,7 @@ eco1-extra-tests: sources
 
 # Patch both revisions' copies
 sources:
-	$(MAKE) --no-print-directory -C $(ROOT) eco1-rtl eco1-final-rtl \
+	$(MAKE) --no-print-directory -C $(ROOT) $(addsuffix -rtl,$(subst _,-,$(REVISIONS))) \
 	  ECO1_BUILD=$(ECO1_BUILD) ECO1_FINAL_BUILD=$(ECO1_FINAL_BUILD)
 
 # One test on one revision, named REVISION.TEST
