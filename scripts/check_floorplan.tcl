@@ -379,12 +379,16 @@ verdict topmetal2_free [expr {$top_shapes == 0}] "$top_shapes supply shapes on T
 
 # Collect the flops
 # A flop is a cell with CLK and Q, and a scan flop has SCD and SCE as well.
+# Spare flops go by their name and are judged apart.
 set flops {}
 set plain_flops {}
+set spare_flops {}
 foreach inst $cells {
     set pins [lmap mterm [[$inst getMaster] getMTerms] { $mterm getName }]
     if {"CLK" ni $pins || "Q" ni $pins} continue
-    if {"SCD" in $pins && "SCE" in $pins} {
+    if {[regexp {^spare_\d+_ff_(lnk|loc)$} [$inst getName]]} {
+        lappend spare_flops $inst
+    } elseif {"SCD" in $pins && "SCE" in $pins} {
         lappend flops $inst
     } else {
         lappend plain_flops [$inst getName]
@@ -492,6 +496,117 @@ verdict flop_clocks [expr {![llength $unclocked]}] \
 set link_flops [llength [lsearch -all -exact [dict values $domain] lnk_clk]]
 set local_flops [llength [lsearch -all -exact [dict values $domain] loc_clk]]
 puts "      $link_flops flops on lnk_clk, $local_flops on loc_clk"
+
+# Judge the spare flops against the plan
+# Each has its data, scan and reset inputs on tie cells, its clock on the
+# tree of the clock that its name gives, and no load, so it is on no chain.
+# Every other flop must lie within the plan's reach of a spare flop of its own
+# clock.
+set spare_reach_um 200.0
+proc tied_to {iterm kind} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { return [string match "*tie$kind" [[[$other getInst] getMaster] getName]] }
+    }
+    return 0
+}
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+if {![llength $spare_flops]} {
+    puts "      no spare flops in this layout: spare_flops and spare_reach not judged"
+} else {
+    set spare_faults {}
+    set spares_by_clock {lnk_clk {} loc_clk {}}
+    foreach inst $spare_flops {
+        regexp {_ff_(lnk|loc)$} [$inst getName] -> short
+        set clock ${short}_clk
+        set faults {}
+        foreach pin {D SCD SCE} {
+            if {![tied_to [$inst findITerm $pin] lo]} { lappend faults "$pin not on a tie-low cell" }
+        }
+        if {![tied_to [$inst findITerm RESET_B] hi]} { lappend faults "RESET_B not on a tie-high cell" }
+        set q [[$inst findITerm Q] getNet]
+        if {$q ne "NULL" && ([llength [$q getITerms]] > 1 || [llength [$q getBTerms]])} { lappend faults "Q has a load" }
+        set port [source_port [[$inst findITerm CLK] getNet]]
+        if {$port ne $clock} { lappend faults "clock from [expr {$port eq "" ? "nowhere" : $port}], not $clock" }
+        if {[llength $faults]} {
+            lappend spare_faults "[$inst getName]: [join $faults {, }]"
+        } else {
+            dict lappend spares_by_clock $clock [centre $inst]
+        }
+    }
+    verdict spare_flops [expr {![llength $spare_faults]}] \
+        [expr {[llength $spare_faults] ? "[llength $spare_faults] spare flops against the plan ([join [lrange $spare_faults 0 2] {; }])" : "[llength $spare_flops] spare flops, inputs tied, clocks on their own trees, no load"}]
+    set micron [$block getDbUnitsPerMicron]
+    set reach_text {}
+    set far 0
+    foreach clock {lnk_clk loc_clk} {
+        set worst 0.0
+        set worst_name ""
+        foreach inst $flops {
+            if {[dict get $domain $inst] ne $clock} continue
+            lassign [centre $inst] x y
+            set nearest 1e18
+            foreach place [dict get $spares_by_clock $clock] {
+                lassign $place sx sy
+                set nearest [expr {min($nearest, abs($sx - $x) + abs($sy - $y))}]
+            }
+            set nearest [expr {$nearest / $micron}]
+            if {$nearest > $worst} {
+                set worst $nearest
+                set worst_name [$inst getName]
+            }
+            if {$nearest > $spare_reach_um} { incr far }
+        }
+        lappend reach_text [format "%s %.1f um (%s)" $clock $worst $worst_name]
+    }
+    verdict spare_reach [expr {$far == 0}] \
+        "farthest register from a spare flop of its clock: [join $reach_text {, }]; $far beyond $spare_reach_um um"
+}
+
+# Judge the revision cells
+# Each bit of ID's revision field has a tie-high and a tie-low cell side by
+# side in one row, and exactly one of the two drives loads.
+set pairs {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_ctrl\.u_rev\.g_bit\\?\[(\d+)\\?\]\.u_(hi|lo)$} [$inst getName] -> bit side]} {
+        dict set pairs $bit $side $inst
+    }
+}
+if {![dict size $pairs]} {
+    puts "      no revision cells in this layout: revision_cells not judged"
+} else {
+    set revision_faults {}
+    set value 0
+    for {set bit 0} {$bit < 8} {incr bit} {
+        if {![dict exists $pairs $bit hi] || ![dict exists $pairs $bit lo]} {
+            lappend revision_faults "bit $bit lacks a cell"
+            continue
+        }
+        set high [dict get $pairs $bit hi]
+        set low [dict get $pairs $bit lo]
+        set high_box [$high getBBox]
+        set low_box [$low getBBox]
+        if {[$high_box yMin] != [$low_box yMin] || ([$high_box xMax] != [$low_box xMin] && [$low_box xMax] != [$high_box xMin])} {
+            lappend revision_faults "bit $bit cells not side by side"
+        }
+        set loads {}
+        foreach {inst pin} [list $high L_HI $low L_LO] {
+            set net [[$inst findITerm $pin] getNet]
+            lappend loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}]
+        }
+        lassign $loads high_loads low_loads
+        if {($high_loads > 0) == ($low_loads > 0) || $high_loads > 8 || $low_loads > 8} {
+            lappend revision_faults "bit $bit has loads $high_loads high and $low_loads low"
+        }
+        set value [expr {$value | (($high_loads > 0) << $bit)}]
+    }
+    verdict revision_cells [expr {![llength $revision_faults]}] \
+        [expr {[llength $revision_faults] ? [join $revision_faults {; }] : [format "8 pairs side by side, the field reads 0x%02x" $value]}]
+}
 
 # Tie every scan enable to scan_en
 set loose_enables [lmap inst $flops { expr {[source_port [[$inst findITerm SCE] getNet]] eq "scan_en" ? [continue] : [$inst getName]} }]
