@@ -40,10 +40,12 @@ $(BUILD)/cpri_dfr_scan.v: $(ODB) write_netlist.tcl
 	ODB=$(ODB) NETLIST=$@ $(PNR_RUN) write_netlist.tcl
 
 # Take the chain lengths from the stitch report and count the scan flops in the netlist
+# Spare flops are on no chain by plan; the floorplan check judges them.
 $(BUILD)/plusargs: $(CHAINS) $(NETLIST)
 	@test -s $(CHAINS) || { echo "no chain report $(CHAINS): was the database stitched?"; exit 1; }
 	@awk 'NR > 1 { printf "+length%s=%s ", $$1, $$3 }' $(CHAINS) > $@
-	@printf '+flops=%s\n' $$(grep -cE '^ *sg13g2_sdf[a-z0-9_]+ ' $(NETLIST)) >> $@
+	@printf '+flops=%s\n' $$(grep -E '^ *sg13g2_sdf[a-z0-9_]+ ' $(NETLIST) | grep -cvE ' \\?spare_[0-9]+_ff_(lnk|loc) ') >> $@
+	@echo "spare flops left out of the count: $$(grep -cE '^ *sg13g2_sdf[a-z0-9_]+ \\?spare_[0-9]+_ff_(lnk|loc) ' $(NETLIST))"
 	@echo "chain lengths and flop count: $$(cat $@)"
 
 $(BUILD)/files.f: FORCE
