@@ -32,7 +32,7 @@ HANDOFF_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_st
 HANDOFF_SDC_DIR = $(ROOT)/constraints/handoff
 HANDOFF_SDC_CHECK = $(ROOT)/scripts/handoff_check_sdc.tcl
 
-HANDOFF_TARGETS = handoff final-handoff eco1-handoff eco1-final-handoff
+HANDOFF_TARGETS = handoff final-handoff eco1-handoff eco1-final-handoff eco3-handoff eco3-final-handoff
 .PHONY: $(HANDOFF_TARGETS)
 
 # Revision, views and routed layout of each target
@@ -50,6 +50,12 @@ eco1-handoff: LAYOUT = $(ECO1_FLOW)
 eco1-final-handoff: REVISION = final
 eco1-final-handoff: VIEW_NAME = final_eco1
 eco1-final-handoff: LAYOUT = $(ECO1_FINAL_FLOW)
+eco3-handoff: REVISION = base
+eco3-handoff: VIEW_NAME = eco3
+eco3-handoff: LAYOUT = $(ECO3_FLOW)
+eco3-final-handoff: REVISION = final
+eco3-final-handoff: VIEW_NAME = final_eco3
+eco3-final-handoff: LAYOUT = $(ECO3_FINAL_FLOW)
 
 # Environment of every step
 $(HANDOFF_TARGETS): VIEWS = $(HANDOFF_DIR)/$(VIEW_NAME)

@@ -45,19 +45,15 @@ foreach inst [$block getInsts] {
     set revision_y [expr {[$box yMin] / double($micron)}]
   }
 }
-add_label -position [list $revision_x $revision_y] -anchor "bottom left" -size 18 -color "#000000" "revision cells"
+add_label -position [list $revision_x $revision_y] -anchor "bottom left" -size 18 -color "#ffffff" "\u25c6 revision cells"
 
 # Write the key and save the picture
-set key "$::env(TITLE), routed; dots mark the spare flops of the [dict size $islands] spare islands:"
+add_label -position [list [expr {$x0 + 10 * $pixel}] $key_y] -anchor "top left" -size 16 \
+  "$::env(TITLE), routed; dots mark the spare flops of the [dict size $islands] spare islands by region:"
+set x [expr {$x0 + 1060 * $pixel}]
 foreach {region colour} $colours {
-  append key " $region"
-}
-add_label -position [list [expr {$x0 + 10 * $pixel}] $key_y] -anchor "top left" -size 16 $key
-set x [expr {$x0 + 10 * $pixel}]
-set key_y2 [expr {$key_y - 18 * $pixel}]
-foreach {region colour} $colours {
-  add_label -position [list $x $key_y2] -anchor "top left" -size 16 -color $colour "\u25cf $region"
-  set x [expr {$x + 140 * $pixel}]
+  add_label -position [list $x $key_y] -anchor "top left" -size 16 -color $colour "\u25cf $region"
+  set x [expr {$x + 130 * $pixel}]
 }
 file delete $::env(IMAGE)
 save_image -area [list $x0 $y0 $x1 $y1] -width $width $::env(IMAGE)
