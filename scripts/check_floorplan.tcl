@@ -498,10 +498,9 @@ set local_flops [llength [lsearch -all -exact [dict values $domain] loc_clk]]
 puts "      $link_flops flops on lnk_clk, $local_flops on loc_clk"
 
 # Judge the spare flops against the plan
-# Each has its data, scan and reset inputs on tie cells, its clock on the
-# tree of the clock that its name gives, and no load, so it is on no chain.
-# Every other flop must lie within the plan's reach of a spare flop of its own
-# clock.
+# Each has its clock, data, scan and reset inputs on tie cells and no load, so
+# it is on no chain. Every other flop must lie within the plan's reach of a
+# spare flop of its own clock, which the spare flop's name gives.
 set spare_reach_um 200.0
 proc tied_to {iterm kind} {
     set net [$iterm getNet]
@@ -524,14 +523,12 @@ if {![llength $spare_flops]} {
         regexp {_ff_(lnk|loc)$} [$inst getName] -> short
         set clock ${short}_clk
         set faults {}
-        foreach pin {D SCD SCE} {
+        foreach pin {CLK D SCD SCE} {
             if {![tied_to [$inst findITerm $pin] lo]} { lappend faults "$pin not on a tie-low cell" }
         }
         if {![tied_to [$inst findITerm RESET_B] hi]} { lappend faults "RESET_B not on a tie-high cell" }
         set q [[$inst findITerm Q] getNet]
         if {$q ne "NULL" && ([llength [$q getITerms]] > 1 || [llength [$q getBTerms]])} { lappend faults "Q has a load" }
-        set port [source_port [[$inst findITerm CLK] getNet]]
-        if {$port ne $clock} { lappend faults "clock from [expr {$port eq "" ? "nowhere" : $port}], not $clock" }
         if {[llength $faults]} {
             lappend spare_faults "[$inst getName]: [join $faults {, }]"
         } else {
@@ -539,7 +536,7 @@ if {![llength $spare_flops]} {
         }
     }
     verdict spare_flops [expr {![llength $spare_faults]}] \
-        [expr {[llength $spare_faults] ? "[llength $spare_faults] spare flops against the plan ([join [lrange $spare_faults 0 2] {; }])" : "[llength $spare_flops] spare flops, inputs tied, clocks on their own trees, no load"}]
+        [expr {[llength $spare_faults] ? "[llength $spare_faults] spare flops against the plan ([join [lrange $spare_faults 0 2] {; }])" : "[llength $spare_flops] spare flops, inputs and clocks tied, no load"}]
     set micron [$block getDbUnitsPerMicron]
     set reach_text {}
     set far 0

@@ -88,136 +88,10 @@ if {$pairs != 8} {
   utl::error FLW 73 "$pairs pairs of revision cells, expected 8"
 }
 
-# Leaves of each clock tree with room for a load
-# A leaf is a net of the tree below no clock gate that feeds no buffer. The
-# leaves of the memories and the nets above them take no spare flop, since a
-# later memory clock costs hold time at its inputs.
-proc clock_leaves {block port} {
-  set leaves {}
-  set nets [list [[$block findBTerm $port] getNet]]
-  set ::tree_nets($port) $nets
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    set net [lindex $nets $index]
-    set buffers 0
-    foreach iterm [net_loads $net] {
-      set master [[$iterm getInst] getMaster]
-      if {[[$iterm getMTerm] getName] eq "A" && [string match sg13g2_buf_* [$master getName]]} {
-        lappend nets [[[$iterm getInst] findITerm X] getNet]
-        incr buffers
-      }
-    }
-    if {$buffers == 0 && [net_driver $net] ne ""} {
-      dict lappend ::leaves_all $port [$net getName]
-      set macros 0
-      foreach iterm [net_loads $net] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-          incr macros
-          set ::macro_leaves([$net getName]) 1
-        }
-      }
-      if {[llength [net_loads $net]] < 8 && $macros == 0} {
-        lappend leaves $net
-      }
-    }
-  }
-  set ::tree_nets($port) $nets
-  return $leaves
-}
-
-# Move a clock pin to the leaf with room nearest to its cell, or to a new
-# leaf beside it where no leaf with room lies within reach (um)
-proc take_leaf {iterm clock reach} {
-  set block [ord::get_db_block]
-  set micron [$block getDbUnitsPerMicron]
-  lassign [[$iterm getInst] getLocation] x y
-  set best ""
-  set best_distance 1e18
-  foreach net [dict get $::leaves $clock] {
-    if {[llength [net_loads $net]] >= 8} {
-      continue
-    }
-    lassign [[[net_driver $net] getInst] getLocation] dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq "" || $best_distance > $reach * $micron} {
-    set best [new_leaf $clock $x $y]
-    lassign [[[net_driver $best] getInst] getLocation] dx dy
-    set best_distance [expr {abs($dx - $x) + abs($dy - $y)}]
-  }
-  if {[$iterm getNet] ne "NULL"} {
-    $iterm disconnect
-  }
-  $iterm connect $best
-  return [list $best [expr {$best_distance / double($micron)}]]
-}
-
-# New leaf buffer at a point, on the nearest net with room of the level
-# above the leaves
-proc new_leaf {clock x y} {
-  set block [ord::get_db_block]
-  set best ""
-  set best_distance 1e18
-  foreach net $::tree_nets($clock) {
-    set loads [net_loads $net]
-    if {[llength $loads] >= 8 || [net_driver $net] eq ""} {
-      continue
-    }
-    set above_leaf 0
-    set above_macro 0
-    foreach iterm $loads {
-      set output [[$iterm getInst] findITerm X]
-      if {$output eq "NULL"} {
-        continue
-      }
-      set leaf [[$output getNet] getName]
-      if {[lsearch -exact [dict get $::leaves_all $clock] $leaf] >= 0} {
-        set above_leaf 1
-      }
-      if {[info exists ::macro_leaves($leaf)]} {
-        set above_macro 1
-      }
-    }
-    if {!$above_leaf || $above_macro} {
-      continue
-    }
-    lassign [[[net_driver $net] getInst] getLocation] dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 74 "no net of the $clock tree has room for a new leaf"
-  }
-  set name eco2_clock_leaf_[incr ::new_leaves]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  place_near $buffer $x $y
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm X] connect $net
-  dict lappend ::leaves $clock $net
-  puts [format "eco: new leaf %s of %s on %s, %.1f um from its driver" $name $clock [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
-  return $net
-}
-set ::new_leaves 0
-
-set ::leaves [dict create]
-set ::leaves_all [dict create]
-foreach clock {lnk_clk loc_clk} {
-  dict set ::leaves $clock [clock_leaves $block $clock]
-  puts "eco: [llength [dict get $::leaves $clock]] leaves of $clock with room"
-}
-
 # Spare islands
-# Every spare input is tied, eight pins to a tie cell, and the spare flops'
-# clock pins take a leaf of their own clock with room.
+# Every spare input is tied, eight pins to a tie cell, the spare flops' clock
+# pins too. A clock leaf costs load and skew: with spare flops on leaves the
+# first layout broke the skew limit.
 set spare_gates {inv sg13g2_inv_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1}
 set larger_gates {aoi21 sg13g2_a21oi_1 oai21 sg13g2_o21ai_1 xor2 sg13g2_xor2_1 mux2 sg13g2_mux2_1 buf8 sg13g2_buf_8}
 set db [ord::get_db]
@@ -225,7 +99,6 @@ set inventory [open $::env(RESULTS_DIR)/eco_spares.tsv w]
 set islands [open $::env(ISLANDS)]
 set spare_count 0
 set tie_count 0
-set leaf_distances {}
 while {[gets $islands line] >= 0} {
   lassign [split $line "\t"] number x_um y_um clocks full region
   set x [expr {round($x_um * $micron)}]
@@ -257,11 +130,6 @@ while {[gets $islands line] >= 0} {
         continue
       }
       switch [$mterm getName] {
-        CLK {
-          set clock [expr {$kind eq "ff_lnk" ? "lnk_clk" : "loc_clk"}]
-          lassign [take_leaf $iterm $clock 50] leaf distance
-          lappend leaf_distances $distance
-        }
         RESET_B {
           lappend high_pins $iterm
         }
@@ -292,14 +160,13 @@ while {[gets $islands line] >= 0} {
 }
 close $islands
 close $inventory
-set distances [lsort -real $leaf_distances]
-puts [format "eco: %d spare cells, %d tie cells and %d new clock leaves in the islands, %d fill cells taken out; spare flops' leaf drivers %.1f um away at most" \
-  $spare_count $tie_count $::new_leaves $::place_fill_removed [lindex $distances end]]
+puts [format "eco: %d spare cells and %d tie cells in the islands, %d fill cells taken out" \
+  $spare_count $tie_count $::place_fill_removed]
 
 # Place the netlist's changed cells and route the changed nets globally
 eco_follow
 
-# Pad the hold paths that the new clock loads made short
+# Pad the hold paths of the change that are short
 # The global routes' estimate reads hold up to 0.1 ns worse than the routed
 # layout, so ends under 0.05 ns get a delay cell.
 estimate_parasitics -global_routing
