@@ -1,8 +1,4 @@
-# ECO 1 (release 1.2): the read side keeps its timing through a link re-lock
-#
-# Both revisions of release 1.1 stay as they are. Each ECO revision patches a
-# copy of its revision's sources, synthesizes the copy, and changes the routed
-# database of release 1.1 by a scripted ECO (eco/eco1/*.tcl).
+# ECO 1 (release 1.2)
 
 ECO1_BUILD ?= build/eco1
 ECO1_FINAL_BUILD ?= build/eco1_final
@@ -80,7 +76,7 @@ $(1)_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NETLIST=$(abspath $(4)) FLOW_SDC=$(abspath $(FLOW_SDC_FILE)) $(PNR_FLOW_ARGS)
 
 $(1)_NETLIST_INPUTS = $(3)/6_final.odb $(3)/6_final.sdc $(4) eco/eco1/scan_chains.tcl eco/eco1/scan_target.py \
-	eco/eco1/netlist.tcl tools/eco_netlist.tcl tools/tools.mk flow/config.mk eco/eco1/eco1.mk
+	eco/eco1/netlist.tcl eco/nets.tcl tools/eco_netlist.tcl tools/tools.mk flow/config.mk eco/eco1/eco1.mk
 
 $$($(1)_FLOW)/netlist.sha256: $(5) $(4) FORCE
 	$$(call input_hash,$$@,$$($(1)_NETLIST_INPUTS),eco netlist)

@@ -4,23 +4,21 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_0_start.odb eco_0_start.sdc
 set block [ord::get_db_block]
 source $::env(ECO_TOOL_TCL)
+source [file join [file dirname [info script]] .. nets.tcl]
 
 # Hold every start cell in place
-# Fill cells stay free, so that those under a new cell can give way.
-set start_status [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
-    dict set start_status [$inst getName] [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-  }
-}
+set start_status [hold_start_cells $block]
 puts "eco: [dict size $start_status] start cells held in place"
 
 # Cells that the change brought, fill aside
 proc added_cells {} {
-  lmap inst [[ord::get_db_block] getInsts] {
-    expr {[dict exists $::start_status [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER" ? [continue] : $inst}
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $::start_status [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+      lappend cells $inst
+    }
   }
+  return $cells
 }
 
 # Signal nets on the pins of some cells
@@ -38,28 +36,17 @@ proc signal_nets {cells} {
 }
 
 # Free the held tie cells for the change and hold them again after it
-set held_cells [lmap inst [$block getInsts] { expr {[$inst isDoNotTouch] ? [$inst getName] : [continue]} }]
-foreach name $held_cells {
-  [$block findInst $name] setDoNotTouch 0
-}
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
-}
+set held_cells [free_held_cells $block]
 
 # Take the patched netlist
 eco_take_netlist $::env(ECO_TARGET)
 orfs_write_db $::env(RESULTS_DIR)/eco_1_netlist.odb
 
-# Count the loads of a net
-proc net_loads {net} {
-  llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-}
-
 # Nets of one buffer tree: climb through buffers to the root, then take every
 # net below it
 proc tree_nets {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
-    set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    set driver [net_driver $net]
     if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
       break
     }
@@ -81,17 +68,17 @@ proc tree_nets {net} {
 # same tree that has room, so that the tree keeps its fanout limit of 8
 proc move_to_room {iterm {reach 0}} {
   set net [$iterm getNet]
-  if {[net_loads $net] <= 8} {
+  if {[llength [net_loads $net]] <= 8} {
     return ""
   }
   lassign [[$iterm getInst] getLocation] x y
   set best ""
   set best_distance 1e18
   foreach candidate [tree_nets $net] {
-    if {$candidate eq $net || [net_loads $candidate] >= 8} {
+    if {$candidate eq $net || [llength [net_loads $candidate]] >= 8} {
       continue
     }
-    set driver [lindex [lmap other [$candidate getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }] 0]
+    set driver [net_driver $candidate]
     if {$driver eq ""} {
       continue
     }
@@ -121,12 +108,12 @@ proc add_leaf {iterm} {
   set net [$iterm getNet]
   set block [ord::get_db_block]
   for {set depth 0} {$depth < 8} {incr depth} {
-    set driver [lindex [lmap other [$net getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }] 0]
+    set driver [net_driver $net]
     if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
       utl::error FLW 64 "no buffer of the tree of [[$iterm getNet] getName] has room for [[$iterm getInst] getName]"
     }
     set parent [[[$driver getInst] findITerm A] getNet]
-    if {[net_loads $parent] < 8} {
+    if {[llength [net_loads $parent]] < 8} {
       break
     }
     set net $parent
@@ -165,7 +152,7 @@ foreach inst $new_cells {
     }
   }
   set iterm [$inst findITerm SCE]
-  if {$iterm ne "NULL" && [net_loads [$iterm getNet]] > 8} {
+  if {$iterm ne "NULL" && [llength [net_loads [$iterm getNet]]] > 8} {
     set moved [move_to_room $iterm 100]
     if {$moved eq ""} {
       set moved [add_leaf $iterm]
@@ -178,7 +165,7 @@ foreach inst $new_cells {
 # A start net that gains far loads gets a buffer beside its driver for them,
 # so that its own paths see one more pin instead of the new wire.
 proc isolate_far_loads {net new_names} {
-  set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+  set driver [net_driver $net]
   if {$driver eq "" || [dict exists $new_names [[$driver getInst] getName]]} {
     return 0
   }
@@ -220,35 +207,17 @@ puts "eco: $isolated start nets give their far new loads a buffer"
 # Split the loads of every net over the fanout limit that the change made
 # Loads are grouped by place, eight to a buffer.
 proc split_loads {net} {
-  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
   set loads [lsort -command {apply {{a b} {
     lassign [[$a getInst] getLocation] ax ay
     lassign [[$b getInst] getLocation] bx by
     expr {$ax != $bx ? ($ax < $bx ? -1 : 1) : ($ay < $by ? -1 : ($ay > $by ? 1 : 0))}
-  }}} $loads]
-  set buffers 0
-  for {set first 0} {$first < [llength $loads]} {incr first 8} {
-    set group [lrange $loads $first [expr {$first + 7}]]
-    set pins {}
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $group {
-      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set count [llength $group]
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -buffer_name eco_fanout -net_name eco_fanout \
-      -location [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]]
-    incr buffers
-  }
-  return $buffers
+  }}} [net_loads $net]]
+  buffer_groups $loads eco_fanout
 }
 
 set split 0
 foreach net [signal_nets [added_cells]] {
-  set loads [net_loads $net]
+  set loads [llength [net_loads $net]]
   if {$loads > 8} {
     set buffers [split_loads $net]
     puts "eco: [$net getName] had $loads loads, now $buffers buffers"
@@ -297,44 +266,11 @@ puts "eco: $strengthened long nets of new gates get a buffer"
 eco_follow
 
 # Hold the tie cells again, and note the start cells' placement status
-foreach name $held_cells {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setDoNotTouch 1
-  }
-}
-set removed_file [open $::env(RESULTS_DIR)/eco_removed.txt w]
-set removed 0
-dict for {name status} $start_status {
-  if {[$block findInst $name] eq "NULL"} {
-    puts $removed_file $name
-    incr removed
-  }
-}
-close $removed_file
-puts "eco: $removed start cells removed, listed in eco_removed.txt"
-set added_file [open $::env(RESULTS_DIR)/eco_added.txt w]
-set added [added_cells]
-foreach inst $added {
-  puts $added_file [$inst getName]
-}
-close $added_file
-puts "eco: [llength $added] cells added, listed in eco_added.txt"
-set status_file [open $::env(RESULTS_DIR)/eco_start_status.txt w]
-dict for {name status} $start_status {
-  puts $status_file [list $name $status]
-}
-close $status_file
+write_change_lists $block $held_cells $start_status
 orfs_write_db $::env(RESULTS_DIR)/eco_2_grt.odb
 
 # Report every net still over the fanout limit
-set over 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [net_loads $net] > 8} {
-    puts "eco: [$net getName] has [net_loads $net] loads"
-    incr over
-  }
-}
+set over [over_fanout $block]
 if {$over > 0} {
   utl::error FLW 61 "$over nets have more than eight loads after the change"
 }

@@ -202,22 +202,7 @@ proc split_cone_loads {made} {
       lappend new_loads [lindex $old_loads end]
       set old_loads [lrange $old_loads 0 end-1]
     }
-    for {set first 0} {$first < [llength $new_loads]} {incr first 8} {
-      set pins {}
-      set sum_x 0
-      set sum_y 0
-      set group [lrange $new_loads $first [expr {$first + 7}]]
-      foreach iterm $group {
-        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        lassign [[$iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-      }
-      set count [llength $group]
-      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -buffer_name eco2_fanout -net_name eco2_fanout \
-        -location [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]]
-      incr buffers
-    }
+    incr buffers [buffer_groups $new_loads eco2_fanout]
     puts "eco: $name had [llength $loads] loads, [llength $new_loads] of them now behind buffers"
   }
   return $buffers

@@ -58,7 +58,7 @@ define eco_finish
 	cp $(3)/6_final.def $(1)/6_final.def
 endef
 
-ECO2_LAYOUT_SCRIPTS = eco/eco2/netlist.tcl eco/eco2/nets.tcl eco/eco2/place.tcl eco/eco2/survey.tcl \
+ECO2_LAYOUT_SCRIPTS = eco/eco2/netlist.tcl eco/nets.tcl eco/eco2/place.tcl eco/eco2/survey.tcl \
 	eco/eco2/islands.py eco/eco2/revision.py eco/eco2/cones.py eco/eco2/cones.tcl eco/eco1/netlist.tcl \
 	tools/eco_netlist.tcl tools/eco_congestion.tcl tools/tools.mk flow/config.mk eco/eco2/eco2.mk
 

@@ -5,30 +5,15 @@ load_design eco_0_start.odb eco_0_start.sdc
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 source $::env(ECO_TOOL_TCL)
-source [file join [file dirname [info script]] nets.tcl]
+source [file join [file dirname [info script]] .. nets.tcl]
 source [file join [file dirname [info script]] place.tcl]
 
 # Hold every start cell in place
-set start_status [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
-    dict set start_status [$inst getName] [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-  }
-}
+set start_status [hold_start_cells $block]
 puts "eco: [dict size $start_status] start cells held in place"
 
 # Free the held tie cells and nets for the change
-set held_cells {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    lappend held_cells [$inst getName]
-    $inst setDoNotTouch 0
-  }
-}
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
-}
+set held_cells [free_held_cells $block]
 
 # Copy the patched netlist's cones of the registers that read the revision cells
 # The patched netlist has the function of the database, so a netlist update
@@ -188,47 +173,11 @@ if {[llength $ends]} {
 puts "eco: [llength $ends] hold ends padded with a delay cell"
 
 # Hold the tie cells again, and note the start cells' placement status
-foreach name $held_cells {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setDoNotTouch 1
-  }
-}
-set removed_file [open $::env(RESULTS_DIR)/eco_removed.txt w]
-set removed 0
-dict for {name status} $start_status {
-  if {[$block findInst $name] eq "NULL"} {
-    puts $removed_file $name
-    incr removed
-  }
-}
-close $removed_file
-puts "eco: $removed start cells removed, listed in eco_removed.txt"
-set added_file [open $::env(RESULTS_DIR)/eco_added.txt w]
-set added 0
-foreach inst [$block getInsts] {
-  if {![dict exists $start_status [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
-    puts $added_file [$inst getName]
-    incr added
-  }
-}
-close $added_file
-puts "eco: $added cells added, listed in eco_added.txt"
-set status_file [open $::env(RESULTS_DIR)/eco_start_status.txt w]
-dict for {name status} $start_status {
-  puts $status_file [list $name $status]
-}
-close $status_file
+write_change_lists $block $held_cells $start_status
 orfs_write_db $::env(RESULTS_DIR)/eco_2_grt.odb
 
 # Report every net over the fanout limit
-set over 0
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && [llength [net_loads $net]] > 8} {
-    puts "eco: [$net getName] has [llength [net_loads $net]] loads"
-    incr over
-  }
-}
+set over [over_fanout $block]
 if {$over > 0} {
   utl::error FLW 75 "$over nets have more than eight loads after the change"
 }

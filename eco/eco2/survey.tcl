@@ -1,6 +1,6 @@
 # Registers of the start database for the spare islands
 
-source [file join [file dirname [info script]] nets.tcl]
+source [file join [file dirname [info script]] .. nets.tcl]
 read_db $::env(ODB)
 set block [ord::get_db_block]
 

@@ -1,6 +1,6 @@
 # ECO 3 (release 1.3): the revision field in metal
 
-ECO3_LAYOUT_SCRIPTS = eco/eco3/rewire.tcl eco/eco2/nets.tcl eco/eco2/revision.py flow/config.mk eco/eco3/eco3.mk
+ECO3_LAYOUT_SCRIPTS = eco/eco3/rewire.tcl eco/nets.tcl eco/eco2/revision.py flow/config.mk eco/eco3/eco3.mk
 
 # ECO 3 layout of one revision on its routed database of ECO 2
 # $(1): variable prefix, $(2): ECO 3 build folder, $(3): the ECO 2 prefix,

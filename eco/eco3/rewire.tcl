@@ -4,7 +4,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_0_start.odb eco_0_start.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
-source [file join [file dirname [info script]] .. eco2 nets.tcl]
+source [file join [file dirname [info script]] .. nets.tcl]
 
 # Note every cell and its place, fill included
 proc cell_places {block} {

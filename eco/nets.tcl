@@ -123,3 +123,102 @@ proc set_revision_bits {block bits_file} {
   close $file
   return $touched
 }
+
+# Hold every start cell in place and return each one's placement status
+# Fill cells stay free, so that those under a new cell can give way.
+proc hold_start_cells {block} {
+  set status [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+      dict set status [$inst getName] [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  return $status
+}
+
+# Free the held cells and nets for the change and return the cells' names
+proc free_held_cells {block} {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      lappend names [$inst getName]
+      $inst setDoNotTouch 0
+    }
+  }
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+  return $names
+}
+
+# Hold the named cells again, and list the start cells that the change
+# removed, the cells that it added and the start cells' placement status
+proc write_change_lists {block held_cells start_status} {
+  foreach name $held_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setDoNotTouch 1
+    }
+  }
+  set removed_file [open $::env(RESULTS_DIR)/eco_removed.txt w]
+  set removed 0
+  dict for {name status} $start_status {
+    if {[$block findInst $name] eq "NULL"} {
+      puts $removed_file $name
+      incr removed
+    }
+  }
+  close $removed_file
+  puts "eco: $removed start cells removed, listed in eco_removed.txt"
+  set added_file [open $::env(RESULTS_DIR)/eco_added.txt w]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $start_status [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+      puts $added_file [$inst getName]
+      incr added
+    }
+  }
+  close $added_file
+  puts "eco: $added cells added, listed in eco_added.txt"
+  set status_file [open $::env(RESULTS_DIR)/eco_start_status.txt w]
+  dict for {name status} $start_status {
+    puts $status_file [list $name $status]
+  }
+  close $status_file
+}
+
+# Put groups of eight loads, in the order given, behind a buffer each, at the
+# group's middle
+proc buffer_groups {loads name} {
+  set buffers 0
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set group [lrange $loads $first [expr {$first + 7}]]
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $group]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins -buffer_name $name -net_name $name \
+      -location [list [expr {$sum_x / $count / 1000.0}] [expr {$sum_y / $count / 1000.0}]]
+    incr buffers
+  }
+  return $buffers
+}
+
+# Report every signal net over the fanout limit of 8, and return their count
+proc over_fanout {block} {
+  set over 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [llength [net_loads $net]] > 8} {
+      puts "eco: [$net getName] has [llength [net_loads $net]] loads"
+      incr over
+    }
+  }
+  return $over
+}
