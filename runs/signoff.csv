@@ -37,6 +37,25 @@ cpri_dfr_eco1,setup_slack_ns,0.48218
 cpri_dfr_eco1,synth_cells,32556
 cpri_dfr_eco1,timed_endpoints,34516
 cpri_dfr_eco1,wire_length_um,3.06047e+06
+cpri_dfr_eco2,bench_read_latency_cycles,8
+cpri_dfr_eco2,bench_samples_per_kcycle,2000
+cpri_dfr_eco2,bench_workload_end_ns,371096
+cpri_dfr_eco2,bench_workload_start_ns,125301
+cpri_dfr_eco2,cell_area_um2,757933
+cpri_dfr_eco2,core_area_um2,3.75049e+06
+cpri_dfr_eco2,die_area_um2,3.87367e+06
+cpri_dfr_eco2,die_aspect,1.5
+cpri_dfr_eco2,excepted_endpoints,7622
+cpri_dfr_eco2,exceptions,16
+cpri_dfr_eco2,hold_slack_ns,0.099316
+cpri_dfr_eco2,max_delays_ns,8
+cpri_dfr_eco2,period_ns,8.138
+cpri_dfr_eco2,power_mw,52.6359
+cpri_dfr_eco2,read_latency_spread,0
+cpri_dfr_eco2,setup_slack_ns,0.482114
+cpri_dfr_eco2,synth_cells,33939
+cpri_dfr_eco2,timed_endpoints,34516
+cpri_dfr_eco2,wire_length_um,3.08449e+06
 cpri_dfr_final,bench_read_latency_cycles,10
 cpri_dfr_final,bench_samples_per_kcycle,2000
 cpri_dfr_final,bench_workload_end_ns,371096
