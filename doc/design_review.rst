@@ -301,3 +301,114 @@ the RTL, added three findings on the specification.
      - The local registers' section says that they travel in the same
        transfer as the five others.
      - The ``gain`` and ``link_reset`` runs of the final revision.
+
+Review of release 1.3
+---------------------
+
+The spare cells and revision cells were read by a reviewer who got only the
+interface specification, the plan's section on spare cells and revision
+cells, and the RTL and bench patches of ECO 2 and ECO 3, and who worked
+through the tied pins and scan shift, a tie cell at the fanout limit,
+equivalence and LVS, the rtl and four-state checks, the revision cells
+through synthesis and the netlist update, and the reach of a metal-only
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-29
+     - The ``keep`` attributes hold only in synthesis. In the layout a
+       later tie repair or buffer removal could delete the unused cell of a
+       pair, merge a revision net into a shared tie net, or split it.
+     - serious
+     - The floorplan and scan check judges the revision cells on every
+       layout that has them: eight pairs of one tie-high and one tie-low
+       cell side by side, exactly one cell of each pair with loads, at most
+       eight loads, and it prints the field that the wiring gives. The
+       ECOs run no tie repair. The cells are not under ``dont_touch`` in
+       the database.
+     - ``revision_cells`` of the floorplan check on both ECO 2 and ECO 3
+       layouts (0x01 / 0x02, then 0x11 / 0x12).
+   * - DR-30
+     - Nothing showed that ECO 3 changed only wires and vias: antenna
+       repair adds diodes and a refill can move fill.
+     - serious
+     - ECO 3 runs no antenna repair, fill or repair step, fails on any
+       antenna fault, and compares every cell's master, place and
+       orientation, fill included, before and after.
+     - The ECO 3 stage's own comparison, and sign-off's ``frozen`` check with
+       ``base_layers`` kept against ECO 2's DEF, on both revisions.
+   * - DR-31
+     - Software written to release 1.2's text (revision 1 or 2 in
+       ``ID[15:8]``) would misread 0x11 and 0x12.
+     - serious
+     - The specification tells software to take the register map and the
+       behaviour from ``ID[3:0]`` alone, says that ``[7:4]`` changes no
+       register and restarts at 0 after a base-layer change, and the
+       register table gives the reset value by revision.
+     - Specification only; the bench checks the whole ``ID`` value of each
+       revision.
+   * - DR-32
+     - A spare flop taken into a fix is unreset and on no chain, so it is an
+       X source in capture and itself untested; a metal-only change can't
+       reach ``scan_en``.
+     - minor
+     - Left as planned: spare flops stay off the chains so that the chains
+       and their test are those of ECO 1. The integration notes tell you to
+       wire the clock pin and ``RESET_B`` in a fix and to allow for the flop
+       in the test patterns.
+     - Not tested; listed as a weakness.
+   * - DR-33
+     - A spare flop on a leaf that also clocks a memory, or a new leaf above
+       one, delays that memory's clock and takes hold time at its inputs.
+     - minor
+     - The spare flops' clock pins are tied, so ECO 2 changes no clock net.
+       Two earlier layouts hung them on leaves: with memory leaves allowed
+       the base read +0.027 ns of hold at a delay buffer's inputs, and
+       without them the clock skew at the slow corner rose to 1.08 ns, over
+       the 0.6 ns limit.
+     - The routed timing stage, sign-off and the clock report at both
+       corners.
+   * - DR-34
+     - Every spare tie cell may carry eight pins, so a fix that needs a new
+       constant can find no room on it.
+     - note
+     - Left as is: a fix that cuts a spare's tie frees a pin on that tie.
+     - The fanout limit check of sign-off.
+   * - DR-35
+     - The copied cones add loads to shared sources such as ``cmd_addr``,
+       which can break the fanout limit or timing.
+     - minor
+     - New loads of a net over the limit go behind buffers, with old loads
+       too where the old ones alone fill the net, and the ECO stage fails
+       on any net over eight loads.
+     - The ECO 2 stage's fanout check, and sign-off's electrical, timing
+       and ``equiv`` checks against the patched netlist.
+   * - DR-36
+     - The reach was measured from island centres on the start database;
+       placed islands can land off their centre where the logic is dense.
+     - minor
+     - The floorplan check measures the reach from every register to the
+       nearest placed spare flop of its clock on the routed layout, and
+       the plan bounds it at 200 um.
+     - ``spare_reach`` of the floorplan check on both ECO 2 and ECO 3
+       layouts.
+   * - DR-37
+     - The bench reads ``ID`` once per run and accepts ``TAPS`` from 3 to 5,
+       and only bit 4 is ever moved.
+     - minor
+     - Left as is; the rtl check compares every bit of the read logic with
+       the patched RTL, and the floorplan check reads the field from the
+       wiring.
+     - Listed as a weakness.
+   * - DR-38
+     - Test patterns that read ``ID`` change with every metal-only change.
+     - note
+     - The integration notes say so.
+     - Not tested.

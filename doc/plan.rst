@@ -934,3 +934,128 @@ nearly equal length, each starting at the end nearer its ``scan_in`` pin.
 A synchronizer's first stage is kept next to the flop it feeds and never
 starts or ends a chain, so the chains add no new load to a first stage. The
 scan ports are timed at 40% of their clock period in both modes.
+
+Spare cells and revision cells
+------------------------------
+
+Release 1.3 adds spare cells and revision cells to both revisions in ECO 2,
+the last change of the base layers. After it, a fault can be fixed by a
+change of the metal and via layers alone, which keeps the transistor masks.
+ECO 3 uses that path once, to set the revision field of ``ID``.
+
+Mix
+^^^
+
+The spares are the cells that the fixes of this logic would need: an
+inverter, NAND2 and NOR2 gates for polarity and enables, AOI21 and OAI21
+gates for the read multiplexers and the control logic, an XOR2 for the
+counters, CRC and adders, a MUX2 for a bypass, a strong buffer
+(``sg13g2_buf_8``) for a new long net, and a scan flop with reset
+(``sg13g2_sdfrbpq_1``) of each clock for a missing pipeline stage or state
+bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Island
+     - Cells
+   * - every island
+     - one spare flop of each clock that it serves, ``sg13g2_inv_1``,
+       ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+   * - larger island
+     - also ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``,
+       ``sg13g2_mux2_1``, ``sg13g2_buf_8``
+
+Reach
+^^^^^
+
+A fix that takes a spare adds a wire from the logic to the island and one
+back. At the slow corner the kit's wire has about 0.17 fF and 2.1 ohm per
+micron, so 150 um adds 26 fF, and a minimum-size gate then takes about
+0.1 ns more than on a short net; the wire's own RC delay is under 5 ps. A
+round trip of 150 um each way costs about 0.25 ns, 3% of the 8.138 ns
+period, which most paths of the block can pay. At 200 um the round trip
+costs about 0.33 ns, and at 300 um about 0.5 ns, more than the base
+revision's worst setup slack of 0.48 ns. The islands are therefore laid out
+so that every register lies within 150 um (Manhattan, cell centre to cell
+centre) of an island's centre with a spare flop of its own clock and the
+small gates, and the placed spare flops, which can land off the centre where
+the logic is dense, must lie within 200 um of every register of their clock.
+The larger gates and the strong buffer are fewer and reach every register
+within 300 um, where a fix has the timing to pay for the longer wire.
+
+Placement
+^^^^^^^^^
+
+The islands follow the registers, so they lie where the logic of each unit
+lies. For each clock, the register centres of the start database are
+covered by the fewest island places that put every register within the
+reach less 10 um, which leaves room for the island's own cells, chosen
+greedily on a 10 um grid. Places of the two clocks within 40 um of each
+other make one island with a flop of each clock. The larger gates go on the
+fewest of these islands that reach every register within 290 um. Each
+island is counted to the unit whose registers it serves the largest share
+of, so the west islands belong to the link input and aligner even where the
+unpacker has more registers nearby.
+
+Each cell goes into the free sites nearest to its island's centre, in rows
+of the start database: fill counts as free and is taken out only under the
+new cell, and the sites under a placement blockage and within a gcell of
+any gcell edge that ECO 1's global route left over capacity are not used.
+No start cell moves.
+
+Ties, clocks and scan
+^^^^^^^^^^^^^^^^^^^^^
+
+Every spare input is tied: the logic inputs and the flops' ``CLK``, ``D``,
+``SCD`` and ``SCE`` to ``sg13g2_tielo`` cells, and ``RESET_B`` to an ``sg13g2_tiehi``, each
+tie cell with eight pins at most, the fanout limit. Outputs are left
+unconnected. The spare flops are on no scan chain, so the chains, their
+lengths and the scan shift are those of ECO 1.
+
+A spare flop's clock pin is tied low too. A leaf costs load and skew: a
+first ECO 2 layout hung each spare flop on the nearest leaf of its clock with
+room under the fanout limit, or on a new leaf buffer where none lay within
+50 um, and the clock skew at the slow corner rose to 1.08 ns on ``lnk_clk``
+and 0.77 ns on ``loc_clk``, over the 0.6 ns limit, because the new leaves
+were lightly loaded and the router laid the joined leaves' nets again. A tied
+clock pin leaves no unconstrained endpoint, because every input of the flop
+is a constant and it has no timing check; the sign-off command's constrained
+check passed on such a layout with the same 34,516 timed endpoints. Each
+island sits where the registers of its clock lie, and its flop's name gives
+the clock, so a fix that takes the flop wires its clock pin to the nearest
+leaf of that clock, which costs that leaf one pin.
+
+Metal-only changes
+^^^^^^^^^^^^^^^^^^
+
+A metal-only change takes a spare by cutting its tie connections and wiring
+its pins, and its output, to the logic on the metal and via layers. It can
+swap a cell's inputs, clock a spare flop from a nearby leaf of its clock,
+and join or split nets. It can't add a cell, resize one, move one, or add an
+antenna diode, so antenna faults of a change must be mended by routing (a
+jump to a higher layer close to the gate), and it can't balance the clock of
+a spare flop that it takes beyond the leaf's own skew. A fix beyond the
+reach costs more than 0.25 ns of a path's slack.
+
+Revision cells
+^^^^^^^^^^^^^^
+
+Each bit of the revision field, ``ID[15:8]``, is driven by one cell of a
+pair, a ``sg13g2_tiehi`` and a ``sg13g2_tielo`` placed side by side at the
+logic that reads the bit. The pairs are the module ``rev_cells`` in the
+control unit, a wrapper like those of the memories and clock gates, with a
+parameter that picks the cell of each bit. The cells, their nets and the
+unused cell of each pair carry ``keep``, so synthesis neither folds the
+value into the read logic nor drops a cell. Any bit can then be set to
+either value by moving its net from one cell of the pair to the other. The
+values of every revision are in the interface specification, section
+Revision field.
+
+ECO 2 keeps release 1.2's value, so its function equals ECO 1's. Because of
+that, a netlist update would keep the database's logic, where the value is
+folded into the read multiplexer. ECO 2 therefore copies the synthesized
+netlist's fan-in cones of the registers that read the revision cells (the
+32 bits [15:8] of the return FIFO's four entries) into the database, and
+takes out the old logic that no longer has a load. ECO 3 then sets bit 4
+in both revisions by moving one net.
