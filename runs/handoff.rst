@@ -175,3 +175,35 @@ Every check of the views passed.
    * - GDS
      - 57.7 MB
      - 61.5 MB
+
+Release 1.3
+-----------
+
+``make eco3-handoff`` and ``make eco3-final-handoff`` wrote every view of
+both ECO 3 revisions in the working tree of commit 1d07a22, from the layouts
+that its sign-off runs judged, while a sign-off run shared the machine.
+Every check of the views passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base ECO 3
+     - Final ECO 3
+   * - layout compare with release 1.0: outline, pins, macros, grid
+     - every record equal (715 pin records)
+     - every record equal (715 pin records)
+   * - abstract compare with release 1.0: outline, pins, obstructions
+     - every record equal (498 pin records)
+     - every record equal (498 pin records)
+   * - abstract antenna areas against the layout
+     - 97 gate and 136 diffusion areas equal
+     - 97 gate and 153 diffusion areas equal
+   * - constraints of each mode and corner against the project's
+     - largest difference 0.000000 ns over 34,300 (func) and 31,300
+       (shift) endpoints
+     - largest difference 0.000000 ns over 35,952 (func) and 32,818
+       (shift) endpoints
+   * - GDS
+     - 58.4 MB
+     - 62.2 MB

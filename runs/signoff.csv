@@ -94,3 +94,22 @@ cpri_dfr_final_eco1,setup_slack_ns,0.686801
 cpri_dfr_final_eco1,synth_cells,35627
 cpri_dfr_final_eco1,timed_endpoints,36232
 cpri_dfr_final_eco1,wire_length_um,3.30575e+06
+cpri_dfr_final_eco2,bench_read_latency_cycles,10
+cpri_dfr_final_eco2,bench_samples_per_kcycle,2000
+cpri_dfr_final_eco2,bench_workload_end_ns,371096
+cpri_dfr_final_eco2,bench_workload_start_ns,125318
+cpri_dfr_final_eco2,cell_area_um2,814653
+cpri_dfr_final_eco2,core_area_um2,3.75049e+06
+cpri_dfr_final_eco2,die_area_um2,3.87367e+06
+cpri_dfr_final_eco2,die_aspect,1.5
+cpri_dfr_final_eco2,excepted_endpoints,8434
+cpri_dfr_final_eco2,exceptions,16
+cpri_dfr_final_eco2,hold_slack_ns,0.101453
+cpri_dfr_final_eco2,max_delays_ns,8
+cpri_dfr_final_eco2,period_ns,8.138
+cpri_dfr_final_eco2,power_mw,55.4173
+cpri_dfr_final_eco2,read_latency_spread,0
+cpri_dfr_final_eco2,setup_slack_ns,0.686811
+cpri_dfr_final_eco2,synth_cells,35599
+cpri_dfr_final_eco2,timed_endpoints,36232
+cpri_dfr_final_eco2,wire_length_um,3.33322e+06
