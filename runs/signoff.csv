@@ -56,6 +56,25 @@ cpri_dfr_eco2,setup_slack_ns,0.482114
 cpri_dfr_eco2,synth_cells,33939
 cpri_dfr_eco2,timed_endpoints,34516
 cpri_dfr_eco2,wire_length_um,3.08449e+06
+cpri_dfr_eco3,bench_read_latency_cycles,8
+cpri_dfr_eco3,bench_samples_per_kcycle,2000
+cpri_dfr_eco3,bench_workload_end_ns,371096
+cpri_dfr_eco3,bench_workload_start_ns,125301
+cpri_dfr_eco3,cell_area_um2,757933
+cpri_dfr_eco3,core_area_um2,3.75049e+06
+cpri_dfr_eco3,die_area_um2,3.87367e+06
+cpri_dfr_eco3,die_aspect,1.5
+cpri_dfr_eco3,excepted_endpoints,7622
+cpri_dfr_eco3,exceptions,16
+cpri_dfr_eco3,hold_slack_ns,0.099316
+cpri_dfr_eco3,max_delays_ns,8
+cpri_dfr_eco3,period_ns,8.138
+cpri_dfr_eco3,power_mw,52.6359
+cpri_dfr_eco3,read_latency_spread,0
+cpri_dfr_eco3,setup_slack_ns,0.482114
+cpri_dfr_eco3,synth_cells,32777
+cpri_dfr_eco3,timed_endpoints,34516
+cpri_dfr_eco3,wire_length_um,3.08449e+06
 cpri_dfr_final,bench_read_latency_cycles,10
 cpri_dfr_final,bench_samples_per_kcycle,2000
 cpri_dfr_final,bench_workload_end_ns,371096
@@ -113,3 +132,22 @@ cpri_dfr_final_eco2,setup_slack_ns,0.686811
 cpri_dfr_final_eco2,synth_cells,35599
 cpri_dfr_final_eco2,timed_endpoints,36232
 cpri_dfr_final_eco2,wire_length_um,3.33322e+06
+cpri_dfr_final_eco3,bench_read_latency_cycles,10
+cpri_dfr_final_eco3,bench_samples_per_kcycle,2000
+cpri_dfr_final_eco3,bench_workload_end_ns,371096
+cpri_dfr_final_eco3,bench_workload_start_ns,125318
+cpri_dfr_final_eco3,cell_area_um2,814653
+cpri_dfr_final_eco3,core_area_um2,3.75049e+06
+cpri_dfr_final_eco3,die_area_um2,3.87367e+06
+cpri_dfr_final_eco3,die_aspect,1.5
+cpri_dfr_final_eco3,excepted_endpoints,8434
+cpri_dfr_final_eco3,exceptions,16
+cpri_dfr_final_eco3,hold_slack_ns,0.101453
+cpri_dfr_final_eco3,max_delays_ns,8
+cpri_dfr_final_eco3,period_ns,8.138
+cpri_dfr_final_eco3,power_mw,55.4173
+cpri_dfr_final_eco3,read_latency_spread,0
+cpri_dfr_final_eco3,setup_slack_ns,0.686811
+cpri_dfr_final_eco3,synth_cells,35730
+cpri_dfr_final_eco3,timed_endpoints,36232
+cpri_dfr_final_eco3,wire_length_um,3.33322e+06
