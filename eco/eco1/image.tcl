@@ -1,21 +1,6 @@
 # Picture of an ECO's routed layout with its new cells marked
 
-source [file join [file dirname [info script]] .. .. flow image_frame.tcl]
-
-# Show the cells and wires faintly, and the new cells on top
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Layers/Metal1" visible false
-gui::set_display_controls "Nets/Signal" visible true
-gui::set_display_controls "Nets/Clock" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Instances/Physical/Fill cell" visible false
-gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Shape Types/Routing/Vias" visible false
-gui::set_display_controls "Misc/Labels" visible true
-foreach layer {Metal2 Metal3 Metal4 Metal5} {
-  gui::set_display_controls "Layers/$layer" color "#a0a0a040"
-}
+source [file join [file dirname [info script]] .. image.tcl]
 
 # Mark every cell that the ECO added
 set names [split [string trim [read [set channel [open $::env(ADDED)]]]] "\n"]
@@ -37,9 +22,4 @@ foreach name $names {
 # Write the key and save the picture
 add_label -position [list [expr {$x0 + 10 * $pixel}] $key_y] -anchor "top left" -size 16 \
   "$::env(TITLE), routed; red crosses mark the $marked cells that ECO 1 added"
-file delete $::env(IMAGE)
-save_image -area [list $x0 $y0 $x1 $y1] -width $width $::env(IMAGE)
-if {![file exists $::env(IMAGE)]} {
-  utl::error FLW 66 "no picture written to $::env(IMAGE)"
-}
-puts "wrote $::env(IMAGE)"
+save_picture

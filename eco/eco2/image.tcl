@@ -1,21 +1,6 @@
 # Picture of the ECO 2 layout with its spare islands marked
 
-source [file join [file dirname [info script]] .. .. flow image_frame.tcl]
-
-# Show the cells and wires faintly
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Layers/Metal1" visible false
-gui::set_display_controls "Nets/Signal" visible true
-gui::set_display_controls "Nets/Clock" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Instances/Physical/Fill cell" visible false
-gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Shape Types/Routing/Vias" visible false
-gui::set_display_controls "Misc/Labels" visible true
-foreach layer {Metal2 Metal3 Metal4 Metal5} {
-  gui::set_display_controls "Layers/$layer" color "#a0a0a040"
-}
+source [file join [file dirname [info script]] .. image.tcl]
 
 # Mark each island at its spare flop, coloured by region, and the revision cells
 set colours {link "#ff3030" write "#ff9000" control "#30c030" read "#3070ff" lanes "#c040ff"}
@@ -55,9 +40,4 @@ foreach {region colour} $colours {
   add_label -position [list $x $key_y] -anchor "top left" -size 16 -color $colour "\u25cf $region"
   set x [expr {$x + 130 * $pixel}]
 }
-file delete $::env(IMAGE)
-save_image -area [list $x0 $y0 $x1 $y1] -width $width $::env(IMAGE)
-if {![file exists $::env(IMAGE)]} {
-  utl::error FLW 66 "no picture written to $::env(IMAGE)"
-}
-puts "wrote $::env(IMAGE)"
+save_picture
