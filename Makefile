@@ -3,6 +3,9 @@
 ROOT := $(CURDIR)
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
+# The flow's configuration and the project's scripts read both from the
+# environment, so a shell without them builds the same
+export FLOW_HOME PDK_ROOT
 NUM_CORES ?= 8
 
 include $(ROOT)/tools/tools.mk
