@@ -448,6 +448,94 @@ One row per run that decided something. Timing is at the slow corner
      - 743,184 / 799,637
      - 54.6% / 56.1%
      - :doc:`make_signoff`, :doc:`release_1.2`
+   * - ECO 2 base, spare flops on clock leaves, memory leaves allowed
+     - routed, routed timing only
+     - +0.483
+     - 0
+     - +0.027 (fast)
+     - 0 (ECO's global routes)
+     - not read
+     - not read
+     - not read
+     - not read
+     - :doc:`eco2_eco3`
+   * - ECO 2 final revision, same scripts: hold missed
+     - routed, routed timing only
+     - +0.693
+     - 0
+     - -0.085 (fast)
+     - 21 gcell edges (ECO's global routes)
+     - not read
+     - not read
+     - not read
+     - not read
+     - :doc:`eco2_eco3`
+   * - ECO 2 base, memory leaves free, new leaf buffers, delay cells: clock skew fails
+     - routed, full sign-off (record only failed), clock report
+     - +0.483
+     - 0
+     - +0.090 (fast)
+     - 0 (ECO's global routes)
+     - 0
+     - 39,804
+     - 758,494
+     - not read
+     - :doc:`eco2_eco3`
+   * - ECO 2 base, spare clock pins tied: SIGNOFF PASS, working tree
+     - routed, full sign-off
+     - +0.482
+     - 0
+     - +0.099 (fast)
+     - 0 (ECO's global routes)
+     - 0
+     - 39,799
+     - 757,933
+     - 55.0%
+     - :doc:`eco2_eco3`
+   * - ECO 2 final revision, same scripts: SIGNOFF PASS, working tree
+     - routed, full sign-off
+     - +0.687
+     - 0
+     - +0.101 (fast)
+     - 1 gcell edge (19 before the delay cell's pass)
+     - 0
+     - 43,462
+     - 814,653
+     - 56.5%
+     - :doc:`eco2_eco3`
+   * - ECO 3 base (revision bit 4 in metal): SIGNOFF PASS, release run PASS
+     - routed, full sign-off and release run
+     - +0.482
+     - 0
+     - +0.099 (fast)
+     - none reported (ECO's global routes)
+     - 0
+     - 39,799
+     - 757,933
+     - 55.0%
+     - :doc:`eco2_eco3`
+   * - ECO 3 final revision: SIGNOFF PASS, release run PASS
+     - routed, full sign-off and release run
+     - +0.687
+     - 0
+     - +0.101 (fast)
+     - none reported (ECO's global routes)
+     - 0
+     - 43,462
+     - 814,653
+     - 56.5%
+     - :doc:`eco2_eco3`
+   * - release 1.3, clean checkout (commit 5c73a32): six ECO levels SIGNOFF PASS, 1.1 levels OPEN on goals only
+     - GDS of all eight, full sign-off of all eight
+     - +0.482 / +0.687 (ECO 3)
+     - 0
+     - +0.099 / +0.101 (fast, ECO 3)
+     - none reported (ECO 3's global routes)
+     - 0
+     - 39,799 / 43,462
+     - 757,933 / 814,653
+     - 55.0% / 56.5%
+     - :doc:`make_signoff`, :doc:`release_1.3`
 
 Cell area is the placed standard-cell area without fill and macros, and the
 overflow is the router's last global-route figure. The release 1.1 rows come

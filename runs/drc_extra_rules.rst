@@ -169,3 +169,35 @@ builds, byte for byte those of the release's clean checkout (commit
      - 51 / 54 min
 
 Both runs shared the machine with the release runs of the ECO levels.
+
+Release 1.3
+-----------
+
+ECO 2 adds the spare cells, revision cells and their wires, and ECO 3 moves
+two nets in metal, so the extra rules were run again, without density, on
+the ECO 3 layouts, whose cells and fill are ECO 2's. The layouts are those
+that ``make`` builds from commit 1d07a22, byte for byte those of the
+release's clean checkout (commit 5c73a32). The base's configuration took
+them with ``-D build=build/eco3/flow`` and the final revision's with
+``-D build=build/eco3_final/flow``::
+
+    PASS  drc          3 of 3 items passed, 2877 s      (base ECO 3)
+    PASS  drc          3 of 3 items passed, 2962 s      (final ECO 3)
+        note: density was not checked
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layouts
+     - Main deck and extra rules
+     - Density
+     - Time, base / final
+   * - release 1.3, ECO 3 (commit 1d07a22)
+     - 0 markers in both (862 rules)
+     - not run
+     - 48 / 49 min
+
+Both runs shared the machine with the release run of the final ECO 3
+level, the clone's hand-offs and its ``make signoff``. The ECO 2 layouts
+were not run on their own: their cells are those of ECO 3, and only the
+two moved nets' wires differ.

@@ -181,7 +181,9 @@ Release 1.3
 
 ``make eco3-handoff`` and ``make eco3-final-handoff`` wrote every view of
 both ECO 3 revisions in the working tree of commit 1d07a22, from the layouts
-that its sign-off runs judged, while a sign-off run shared the machine.
+that its sign-off runs judged, while a sign-off run shared the machine, and
+again in a fresh clone of commit 5c73a32 with an empty HOME (4 min 22 s and
+4 min 31 s on 4 threads, a sign-off run beside them), with the same results.
 Every check of the views passed.
 
 .. list-table::

@@ -1,6 +1,121 @@
 Clean-checkout sign-off
 =======================
 
+Release 1.3
+-----------
+
+A fresh clone of commit 5c73a32, with an empty build folder and an empty
+HOME, first built every layout with ``make final final-layout eco1-layout
+eco1-final-layout eco2-layout eco2-final-layout eco3-layout
+eco3-final-layout`` (23 min 15 s on 8 threads, with a sign-off run beside
+it). All eight DEFs equal the working tree's byte for byte (SHA-256), ECO 1
+among them after its scripts took the shared procedures of ``eco/nets.tcl``.
+``make signoff`` in the same clone then found them current and judged the
+eight levels one at a time, in 184 minutes 56 seconds on 8 threads; the hand-offs and
+CI shared the machine for part of it. Every one of the 52 steps passed::
+
+    SIGNOFF OPEN cpri_dfr (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN cpri_dfr_final (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cpri_dfr_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cpri_dfr_final_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cpri_dfr_eco2: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cpri_dfr_final_eco2: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cpri_dfr_eco3: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cpri_dfr_final_eco3: 31 passed; not applicable: rebuilt, levels, faults
+
+The release 1.1 levels read as before, open on their placed-cell goals
+alone. At every ECO level ``record`` found every figure within its
+tolerance. ``frozen`` passed its seven items at ECO 1 and ECO 2, with the
+removed cells listed (14 and 12 at ECO 1, 152 and 153 at ECO 2), and its
+six at ECO 3, ``base_layers`` among them; the sign-off lines are quoted in
+the ECO 2 and ECO 3 record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time (s)
+   * - sign-off command, base and final revision
+     - OPEN (goals only)
+     - 1236 and 1251
+   * - sign-off command, base and final ECO 1
+     - PASS
+     - 1292 and 1293
+   * - sign-off command, base and final ECO 2
+     - PASS
+     - 1242 and 1254
+   * - sign-off command, base and final ECO 3
+     - PASS
+     - 1226 and 1295
+   * - ECO 1 reset runs, ``local_late`` and ``relock_local``, ECO 1 and
+       then ECO 2 and ECO 3 RTL, both revisions
+     - PASS
+     - 38 and 57
+   * - four-state reset check, RTL and synthesized netlist, each of eight
+     - PASS
+     - 0 to 1
+   * - scan shift through all 16 chains, routed netlist, each of eight
+     - PASS
+     - 2 to 3
+   * - clock insertion and skew, both corners, each of eight
+     - PASS
+     - 60 to 88
+   * - floorplan and scan check, routed layout, each of eight, with the
+       spare flops, their reach and the revision cells at ECO 2 and ECO 3
+     - PASS
+     - 26 to 41
+   * - write latency, revision compare
+     - PASS
+     - 3, 12
+   * - layout compare with release 1.0, each of eight
+     - PASS, every record equal
+     - 1 to 3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base ECO 2
+     - Final ECO 2
+     - Base ECO 3
+     - Final ECO 3
+   * - setup slack, slow corner (ns)
+     - +0.482
+     - +0.687
+     - +0.482
+     - +0.687
+   * - hold slack, fast corner (ns)
+     - +0.099
+     - +0.101
+     - +0.099
+     - +0.101
+   * - power on the workload (mW)
+     - 52.636
+     - 55.417
+     - 52.636
+     - 55.417
+   * - cell area (um2)
+     - 757,933
+     - 814,653
+     - 757,933
+     - 814,653
+   * - cells added, removed, moved, resized
+     - 1,243, 152, 0, 0
+     - 1,249, 153, 0, 0
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - 1,269
+     - 1,349
+     - 2
+     - 2
+
+The later commits change documents, run records, the ECO pictures' shared
+script (the pictures redraw byte for byte) and the Makefile's export of
+``FLOW_HOME`` and ``PDK_ROOT``; CI from a fresh clone of commit 3a39155 in an
+environment without them passed its nine steps in 569 s.
+
 Release 1.2
 -----------
 
