@@ -113,8 +113,10 @@ the ECO 2 and ECO 3 record.
 
 The later commits change documents, run records, the ECO pictures' shared
 script (the pictures redraw byte for byte) and the Makefile's export of
-``FLOW_HOME`` and ``PDK_ROOT``; CI from a fresh clone of commit 3a39155 in an
-environment without them passed its nine steps in 569 s.
+``FLOW_HOME`` and ``PDK_ROOT``. CI from a fresh clone of commit 103095d,
+in an environment without them and with an empty HOME, passed its nine
+steps in 507 s, the bench of the four ECO 2 and ECO 3 levels among them
+(138 s).
 
 Release 1.2
 -----------
