@@ -4,16 +4,20 @@ set top $env(DESIGN_NAME)
 set out_dir $env(SYNTH_DIR)
 set platform $env(PLATFORM_DIR)
 set sram $env(SRAM_DIR)
+set buffer_ram RM_IHPSG13_2P_512x32_c2_bm_bist
+if {[info exists env(BUFFER_RAM)]} {
+  set buffer_ram $env(BUFFER_RAM)
+}
 
 # Read the slow corner, macros last
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $sram/lib/${buffer_ram}_slow_1p08V_125C.lib
 read_liberty $sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 
 # Read the wires of the process
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_lef $sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+read_lef $sram/lef/$buffer_ram.lef
 read_lef $sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 
 set_thread_count $env(NUM_CORES)
