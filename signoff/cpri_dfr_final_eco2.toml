@@ -5,7 +5,7 @@ design = "designs/cpri_dfr_final_eco2.json"
 # Tool time-outs doubled for a 3.8 mm2 die
 patience = 2
 
-# The patched RTL's netlist, and the layout that the ECO made of release 1.1's
+# The patched RTL's netlist, and the layout that ECO 2 made of ECO 1's
 [files]
 synth = "build/eco2_final/synth/cpri_dfr.v"
 def = "build/eco2_final/flow/6_final.def"
