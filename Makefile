@@ -26,9 +26,15 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 # Cells that the flow must never pick
 DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
+# Layout settings, and the files that they read besides the stages' own
+# A derivative names its own settings here and lists the base's settings and
+# its hooks in LAYOUT_INPUTS, so that a change to them reruns its stages.
+FLOW_CONFIG ?= flow/config.mk
+LAYOUT_INPUTS ?=
+
 # Stock make flow with the project's settings
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(ROOT)/flow/config.mk FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(ROOT)/$(FLOW_CONFIG) FLOW_HOME=$(FLOW_HOME) \
 	PROJECT_ROOT=$(ROOT) WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(NUM_CORES) \
 	NETLIST=$(NETLIST) FLOW_SDC=$(abspath $(FLOW_SDC_FILE)) $(PNR_FLOW_ARGS)
 
@@ -64,9 +70,9 @@ synth: $(NETLIST)
 # Floorplan, scan swap, macros, pins and grid
 # A revision that starts from the base's floorplan database names it in
 # FLOORPLAN_FROM, and its own stage replaces the stock one.
-FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth.sha256 $(NETLIST) $(SDC_FILE) $(FLOW_SDC_FILE) flow/config.mk flow/tracks.tcl \
+FLOORPLAN_INPUTS = $(FLOW_BUILD)/synth.sha256 $(NETLIST) $(SDC_FILE) $(FLOW_SDC_FILE) $(FLOW_CONFIG) flow/tracks.tcl \
 	flow/fastroute.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/pdn.tcl flow/pdn_check.tcl tools/tools.mk \
-	$(FLOORPLAN_FROM_INPUTS)
+	$(FLOORPLAN_FROM_INPUTS) $(LAYOUT_INPUTS)
 
 $(FLOW_BUILD)/floorplan.sha256: $(NETLIST) FORCE
 	$(call input_hash,$@,$(FLOORPLAN_INPUTS),floorplan)
@@ -83,8 +89,8 @@ $(FLOW_BUILD)/2_floorplan.def: $(FLOW_BUILD)/floorplan.sha256 $(NETLIST)
 floorplan: $(FLOW_BUILD)/2_floorplan.def
 
 # Global and detailed placement with repair
-PLACE_INPUTS = $(FLOW_BUILD)/floorplan.sha256 flow/config.mk flow/tie_share.tcl flow/scan_stitch.tcl \
-	flow/scan_enable_tree.tcl tools/tools.mk
+PLACE_INPUTS = $(FLOW_BUILD)/floorplan.sha256 $(FLOW_CONFIG) flow/tie_share.tcl flow/scan_stitch.tcl \
+	flow/scan_enable_tree.tcl tools/tools.mk $(LAYOUT_INPUTS)
 
 $(FLOW_BUILD)/place.sha256: $(FLOW_BUILD)/2_floorplan.def FORCE
 	$(call input_hash,$@,$(PLACE_INPUTS),place)
@@ -97,7 +103,8 @@ $(FLOW_BUILD)/3_place.def: $(FLOW_BUILD)/place.sha256 $(FLOW_BUILD)/2_floorplan.
 place: $(FLOW_BUILD)/3_place.def
 
 # Clock tree, then repair with the constraints read again
-CTS_INPUTS = $(FLOW_BUILD)/place.sha256 $(SDC_FILE) $(FLOW_SDC_FILE) flow/config.mk flow/cts_repair.tcl tools/tools.mk
+CTS_INPUTS = $(FLOW_BUILD)/place.sha256 $(SDC_FILE) $(FLOW_SDC_FILE) $(FLOW_CONFIG) flow/cts_repair.tcl tools/tools.mk \
+	$(LAYOUT_INPUTS)
 
 $(FLOW_BUILD)/cts.sha256: $(FLOW_BUILD)/3_place.def FORCE
 	$(call input_hash,$@,$(CTS_INPUTS),cts)
@@ -110,7 +117,8 @@ $(FLOW_BUILD)/4_cts.def: $(FLOW_BUILD)/cts.sha256 $(FLOW_BUILD)/3_place.def
 cts: $(FLOW_BUILD)/4_cts.def
 
 # Global route, repair and antennas
-GRT_INPUTS = $(FLOW_BUILD)/cts.sha256 flow/config.mk flow/fastroute.tcl flow/grt_antenna.tcl tools/tools.mk
+GRT_INPUTS = $(FLOW_BUILD)/cts.sha256 $(FLOW_CONFIG) flow/fastroute.tcl flow/grt_antenna.tcl tools/tools.mk \
+	$(LAYOUT_INPUTS)
 
 $(FLOW_BUILD)/grt.sha256: $(FLOW_BUILD)/4_cts.def FORCE
 	$(call input_hash,$@,$(GRT_INPUTS),grt)
@@ -123,7 +131,8 @@ $(FLOW_BUILD)/5_1_grt.def: $(FLOW_BUILD)/grt.sha256 $(FLOW_BUILD)/4_cts.def
 grt: $(FLOW_BUILD)/5_1_grt.def
 
 # Detailed route
-ROUTE_INPUTS = $(FLOW_BUILD)/grt.sha256 flow/config.mk tools/route_repair.tcl tools/tools.mk scripts/scale_rc_rules.py
+ROUTE_INPUTS = $(FLOW_BUILD)/grt.sha256 $(FLOW_CONFIG) tools/route_repair.tcl tools/tools.mk scripts/scale_rc_rules.py \
+	$(LAYOUT_INPUTS)
 
 # Sign-off takes the fast corner's RC as the nominal capacitance times 0.88
 MIN_RC_FACTOR = 0.88
@@ -141,7 +150,7 @@ $(FLOW_BUILD)/5_2_route.def: $(FLOW_BUILD)/route.sha256 $(FLOW_BUILD)/5_1_grt.de
 route: $(FLOW_BUILD)/5_2_route.def
 
 # Fill cells, final report and DEF, merged GDS
-FINAL_INPUTS = $(FLOW_BUILD)/route.sha256 flow/config.mk tools/tools.mk
+FINAL_INPUTS = $(FLOW_BUILD)/route.sha256 $(FLOW_CONFIG) tools/tools.mk $(LAYOUT_INPUTS)
 
 $(FLOW_BUILD)/final.sha256: $(FLOW_BUILD)/5_2_route.def FORCE
 	$(call input_hash,$@,$(FINAL_INPUTS),final)
@@ -181,6 +190,7 @@ include $(ROOT)/eco/final/final.mk
 include $(ROOT)/eco/eco1/eco1.mk
 include $(ROOT)/eco/eco2/eco2.mk
 include $(ROOT)/eco/eco3/eco3.mk
+include $(ROOT)/lr/lr.mk
 include $(ROOT)/scripts/signoff.mk
 include $(ROOT)/scripts/handoff.mk
 include $(ROOT)/scripts/count_cells.mk
