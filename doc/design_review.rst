@@ -412,3 +412,114 @@ change.
      - note
      - The integration notes say so.
      - Not tested.
+
+Review of release 2.0
+---------------------
+
+The long-reach derivative's plan section and patches were reviewed the same
+way, by a reader who got only the interface specification, the plan's
+section *Long-reach derivative* and the derivative's RTL and bench patches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-39
+     - The steps for ``READ_OFFSET`` took the fill at the frame point for the
+       samples written since the radio frame's first sample. Every turn of
+       the buffer starts at address 0 (basic frames 0 and 128), so this
+       holds only within 1024 samples of that sample. With the first sample
+       written 40 local cycles after the strobe, a trial of 0 reads 1014 and
+       the steps give -2008 for a fill of 512, where 2088 is right. A trial
+       4096 to 8192 cycles after that sample gives 6184, the fill asked for,
+       and ``smp_sof`` 1024 samples (33.3 us) late.
+     - moderate
+     - The specification states the rule as a frame point 16 to 1008 samples
+       after that write, ``READ_OFFSET = d + 4 f``. It limits the steps to a
+       trial in the same 1024 samples, adds 4096 to a result from the turn
+       before, and gives the links that have no valid value (first sample
+       more than 4032 local cycles before the strobe or 65,471 after it).
+       The integration notes point to it.
+     - Specification only, not tested.
+   * - DR-40
+     - The new concurrent assertions (``read_gap`` in ``loc_core``,
+       ``step_ahead`` in ``rd_ctrl``) are not guarded against synthesis, and
+       plain Yosys front ends stop on them.
+     - moderate
+     - Rejected and left as is. The project's synthesis reads the
+       assertions and drops them, sign-off's design and mutant checks read
+       the RTL without assertions and passed on both derivative levels, and
+       sign-off's rules forbid an ``ifdef`` on a tool in the RTL.
+     - The synthesis of both revisions, and sign-off's ``design``,
+       ``mutants`` and ``gatesim`` checks.
+   * - DR-41
+     - The plan said that the edge between two reads of a buffer is never a
+       read. Reads of killed slots still reach the memories, so after a slip
+       a killed slot's read at ``P + 3 + k`` and the new first slot's read at
+       ``P + 4 + k`` are consecutive.
+     - minor
+     - Harmless, because killed slots load nothing (``window_en`` is gated by
+       ``live``). The plan now states the rule that matters, that no register
+       takes a buffer's data one edge after a read of that buffer, and the
+       constraints' comment says the same.
+     - The ``read_gap`` assertion in every bench run in the simulator, the
+       ``strobe`` and ``offset`` runs included, which slip.
+   * - DR-42
+     - The ``READ_OFFSET`` steps named only ``STROBE_SLIP``. For a larger
+       offset the flywheel takes the old frame point first and sets
+       ``STROBE_MISSING`` as well.
+     - minor
+     - The specification says so.
+     - Bench run ``offset``.
+   * - DR-43
+     - The ``rd_ctrl`` comment on the look-ahead to a step of 2 put buffers 0
+       and 4 up to a millimetre away, where the route is about 2 mm.
+     - minor
+     - Comment corrected in the RTL patches, with no change to the logic.
+     - The routed timing report of ``rd_en[0]`` and ``rd_en[4]``.
+   * - DR-44
+     - The plan's table of clock to ``B_DOUT`` mixed arcs. Its slow rows gave
+       the rise arc only (7.408 to 7.714 ns for the 1024x32, 6.555 to 6.864
+       ns for the 512x32), while its fast rows ran from the fall minimum to
+       the rise maximum (2.684 to 2.842 ns). The slow fall arcs start at
+       7.298 and 6.446 ns.
+     - minor
+     - Rows labelled late arc and early arc, with both arcs at both corners
+       from the kit's Liberty. The conclusions are unchanged.
+     - Plan only. The figures are those of the macros' slow and fast
+       Liberty views.
+   * - DR-45
+     - The derivative's constraints source the sign-off helper by an absolute
+       path, with a comment that gives no timing reason.
+     - minor
+     - Kept, because synthesis opens only the folders of files sourced by a
+       literal path, and the line lets it read the helper that the block's
+       constraints source. The comment now says so.
+     - The synthesis log, which no longer warns about unread constraints.
+   * - DR-46
+     - No bench run applied a reset at the derivative's new fills.
+     - minor
+     - The ``reach`` run also applies a link reset alone and a local reset
+       alone with the fill held at 1008, and checks the samples after each.
+     - Bench run ``reach``.
+   * - DR-47
+     - The patches do not show where the prefetch at ``R - 2`` takes its
+       address, so they do not prove that it reads the skipped sample.
+     - note
+     - Left as is. Each buffer's address copy counts up by one at the
+       prefetch and again at the main read, as in the block, and only the
+       prefetch's enable moved.
+     - The step-2 sample checks of the ``link_fast``, ``strobe`` and
+       ``offset`` runs, in which the model checks every step-2 sample.
+   * - DR-48
+     - The patches do not prove that the ``step_ahead`` assertion holds
+       after a slip.
+     - note
+     - Left as is.
+     - Every bench run in the simulator with the assertions on. It never
+       fired.

@@ -6,7 +6,9 @@ eight time-aligned antenna-carriers to the digital up-converter. This page
 gives what you see at the ports and in the registers, with the timing and the
 outcome of every case in which two requests meet. The formats of the link and
 the internal structure are in the design plan (sections *Link format* and
-*Units*).
+*Units*). Release 2.0, the long-reach derivative, differs only as section
+*Long-reach derivative* at the end of this page gives, and the figures
+elsewhere on this page are the block's.
 
 Clocks and resets
 -----------------
@@ -298,8 +300,9 @@ Link registers
      - ``LOCAL_STATUS``
      - RO
      - 0
-     - [9:0] reference fill, [16] running, [17] local configuration valid,
-       [18] every coefficient phase written since the last local reset
+     - [9:0] reference fill ([10:0] in the long-reach derivative),
+       [16] running, [17] local configuration valid, [18] every coefficient
+       phase written since the last local reset
    * - 0x0009
      - ``MAP_SWAP``
      - RW
@@ -555,10 +558,12 @@ Revision field
 --------------
 
 Bits [15:8] of ``ID`` tell software which revision it talks to. Bits [3:0]
-are 1 for the base revision and 2 for the final revision, and software must
-take the register map and the behaviour from them alone. Bits [7:4] count,
-in binary, the metal-only changes made on the base layers of release 1.3,
-which ECO 2 laid down; they change no register and no behaviour. A later
+are 1 for the base revision and 2 for the final revision of the block, and
+3 and 4 for those of the long-reach derivative. Software must take the
+register map and the behaviour from them alone. Bits [7:4] count, in
+binary, the metal-only changes made on the base layers of release 1.3,
+which ECO 2 laid down, or in the derivative on its own base layers of
+release 2.0; they change no register and no behaviour. A later
 change of the base layers starts the count at 0 again. Software reads ``ID``
 like any other register.
 
@@ -593,6 +598,14 @@ like any other register.
      - final
      - 0x12
      - 0xCDF01203
+   * - 2.0 (long reach)
+     - base
+     - 0x03
+     - 0xCDF00303
+   * - 2.0 (long reach)
+     - final
+     - 0x04
+     - 0xCDF00403
 
 Releases 1.1 and 1.2 read the same, so software can't tell them apart by
 ``ID``. The ECO 2 database between them and release 1.3 is no release and
@@ -647,3 +660,127 @@ Where requests meet
        (256 after a reset of either domain)
    * - write of ``STICKY`` with a bit set in the same cycle as a new event
      - the event wins and the bit stays 1
+
+Long-reach derivative
+---------------------
+
+Release 2.0 is a derivative of the block for longer link delays. Each
+carrier's delay buffer holds 1024 complex samples (33.3 us) in place of
+512, so you can delay a carrier by 16 to 1008 samples at the frame point,
+which is 0.52 to 32.8 us, where the block allows 16 to 496 samples (0.52 to
+16.1 us). The derivative has a base and a final revision, as the block has,
+and the final revision adds ``GAIN``. Ports, clocks, resets, the timing from
+the frame strobe, the read latency (8 local cycles in the base revision and
+10 in the final revision) and every register that this section does not
+name are those of release 1.3, as the rest of this page gives them.
+
+Fill
+^^^^
+
+Each buffer's write pointer ``w`` and read pointer ``r`` are 11 bits wide, a
+10-bit address and a wrap bit, and the reference fill is ``f = (w - r) mod
+2048`` (``mod 1024`` in the block). Once per slot, while the read side runs,
+read control measures the fill, and a fill in the overflow or underflow
+range sets the sticky bit of that range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fill ``f``
+     - Block
+     - Long-reach derivative
+   * - normal
+     - 8 to 504
+     - 8 to 1016
+   * - sets ``FILL_OVERFLOW``
+     - 505 to 767
+     - 1017 to 1535
+   * - sets ``FILL_UNDERFLOW``
+     - 768 to 1023, or 0 to 7
+     - 1536 to 2047, or 0 to 7
+   * - allowed at the frame point
+     - 16 to 496
+     - 16 to 1008
+
+The derivative reports the fill in 11 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0008
+     - ``LOCAL_STATUS``
+     - RO
+     - 0
+     - [10:0] reference fill, [16] running, [17] local configuration valid,
+       [18] every coefficient phase written since the last local reset
+
+Choosing ``READ_OFFSET``
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+``READ_OFFSET`` keeps its field, [15:0], and its reset value, 0. Let ``d`` be
+the number of local cycles from the strobe edge ``S`` to the write of the
+reference carrier's first sample of the radio frame, negative when the write
+comes first. The frame point must fall 16 to 1008 samples after that write.
+One sample is written every 4 local cycles, so for a fill ``f`` you need
+``READ_OFFSET = d + 4 f``. A sample then waits about ``f`` sample periods of
+32.55 ns in its buffer.
+
+A radio frame is exactly 300 turns of a 1024-sample buffer, so its first
+sample is written at address 0. But every turn starts at address 0, at basic
+frames 0 and 128 of each hyperframe, and an alignment sets the read pointer
+to address 0 of the turn being written. The fill therefore shows only the
+position within a turn. A frame point one turn (4096 local cycles) earlier or
+later gives the same fill, but ``smp_sof`` then marks a sample 1024 samples
+(33.3 us) away from the first of the radio frame.
+
+You can find ``d + 4 f`` with a trial value ``T``:
+
+#. Write ``T`` to ``READ_OFFSET`` and wait until ``LOCAL_STATUS`` bit 16
+   shows the read side running.
+#. Read the fill ``f0`` from ``LOCAL_STATUS[10:0]``.
+#. For a fill ``f``, write ``T + 4 (f - f0)``. The read side slips to the new
+   frame point at the next strobe and sets ``STROBE_SLIP``. A value larger
+   than ``T`` also sets ``STROBE_MISSING``, because the flywheel takes the old
+   frame point before the new one comes.
+
+These steps give ``d + 4 f`` only if the trial frame point lies in the 1024
+samples that follow that write, that is for ``T`` from ``d`` to ``d + 4095``.
+A trial in the turn before gives a result exactly 4096 short, which is often
+negative, and you must add 4096 to it. Do not write a negative result as its
+16-bit pattern. Because 65536 is also a multiple of 4096, the fill then comes
+out as asked, but the frame point lies whole turns late. A trial in any other
+turn is off by a multiple of 4096 that the fill can't show, so place the trial
+from what you know of the link delay. A trial of 0, the reset value, gives the
+right result when the write comes with the strobe or up to 4095 local cycles
+before it, and one 4096 short when the write comes up to 4096 cycles after it.
+
+Because the field runs from 0 to 65535, not every link has a valid value. A
+link whose first sample is written more than 4032 local cycles before the
+strobe, or more than 65,471 cycles after it, has none. Every fill from 16 to
+1008 can be set only for ``d`` from -64 to 61,503. Below that range the
+lowest fill is ``-d / 4``, and above it the highest fill is
+``(65535 - d) / 4``.
+
+As in the block, the loop's set point is the fill at the alignment, and the
+loop holds the fill there. A change of the link delay moves the fill away
+from the set point until the loop has pulled it back, and a fill outside 8
+to 1016 sets a sticky bit. For the widest tolerance of link delay drift,
+choose a set point near the middle of the buffer, 512. The fill can then
+move by 504 samples (16.4 us) either way before ``FILL_OVERFLOW`` or
+``FILL_UNDERFLOW`` is set, against 248 samples (8.1 us) around 256 in the
+block.
+
+Revision
+^^^^^^^^
+
+``ID`` reads 0xCDF00303 on the derivative's base revision and 0xCDF00403 on
+its final revision. ``ID[3:0]`` is 3 for the long-reach base and 4 for the
+long-reach final revision, and these values name the register map of this
+section. ``ID[7:4]`` counts the metal-only changes made on the derivative's
+own base layers and is 0 in release 2.0. The field is driven by revision
+cells as in release 1.3 (section *Revision field*).

@@ -10,7 +10,10 @@ eight antenna-carriers, holds each carrier in a two-port delay buffer and
 reads them out on the radio PLL's ``loc_clk`` through a four-tap resampler
 that follows the link's rate. The up-converter receives two complex samples
 per local cycle, aligned to the 10 ms frame strobe. The ports and registers
-are specified in the interface specification.
+are specified in the interface specification. Release 2.0, the long-reach
+derivative with 1024-sample delay buffers, is planned in section
+*Long-reach derivative*, and the figures elsewhere in this plan are the
+block's.
 
 Link format
 -----------
@@ -1059,3 +1062,535 @@ netlist's fan-in cones of the registers that read the revision cells (the
 32 bits [15:8] of the return FIFO's four entries) into the database, and
 takes out the old logic that no longer has a load. ECO 3 then sets bit 4
 in both revisions by moving one net.
+
+Long-reach derivative
+---------------------
+
+Release 2.0 is the block of release 1.3 with
+``RM_IHPSG13_2P_1024x32_c2_bm_bist`` delay buffers, which hold 1024 complex
+samples (33.3 us) per carrier, twice the block's depth. Its two levels are
+``cpri_dfr_lr`` (base) and ``cpri_dfr_final_lr`` (final revision with the
+gain). Like the block's two revisions they share outline, pins, macro
+placement and grid, and the final revision is laid out on the base's
+floorplan database. The RTL and the bench of each level are patches applied
+after release 1.3's, so releases 1.0 to 1.3 stay as they are. What changes at
+the registers is given in the interface specification, section
+*Long-reach derivative*.
+
+Function
+^^^^^^^^
+
+Only the buffers and what counts in them change. A sample of basic frame
+``X`` is written at address ``8 (X mod 128) + index``, and the write pointer
+is ``8 X`` plus the number of whole four-cycle groups of the basic frame that
+have passed. A hyperframe is 256 basic frames of 8 samples, so the 11-bit
+pointer wraps once per hyperframe, and a radio frame is exactly 300 turns of
+the buffer. The pointer crosses to ``loc_clk`` as 11-bit Gray code. The read
+pointer is 11 bits, the fill is ``(w - r) mod 2048`` and the loop's error is
+one bit wider. The loop filter, the phase accumulator and the target are the
+block's (section *Read control*). The revision cells give ``ID[15:8]`` the
+values 0x03 and 0x04 from the package's ``REVISION``.
+
+Read path
+^^^^^^^^^
+
+The deeper array is about 0.85 ns slower at the slow corner. The late arc
+is the output's rise, which sets setup, and the early arc is its fall, which
+sets hold.
+
+.. list-table:: Clock to ``B_DOUT`` in the kit's Liberty
+   :header-rows: 1
+
+   * - Corner, arc and point of the table
+     - 512x32 (ns)
+     - 1024x32 (ns)
+   * - slow, late arc, whole table (clock slew 8 ps to 0.6 ns, load 0.8 to
+       64 fF)
+     - 6.56 to 6.86
+     - 7.41 to 7.71
+   * - slow, late arc, clock slew 0.19 ns and load 5.1 fF
+     - 6.62
+     - 7.48
+   * - slow, late arc, clock slew 0.35 ns and load 64 fF
+     - 6.78
+     - 7.64
+   * - slow, early arc, whole table
+     - 6.45 to 6.73
+     - 7.30 to 7.58
+   * - fast, late arc, whole table
+     - 2.39 to 2.51
+     - 2.72 to 2.84
+   * - fast, early arc, whole table
+     - 2.35 to 2.47
+     - 2.68 to 2.79
+
+The block reads a buffer in one cycle into a capture register beside the
+macro (section *Read margin*). The same budget for the 1024x32 fails:
+
+.. list-table:: One-cycle read, slow corner
+   :header-rows: 1
+
+   * - Item
+     - 512x32 (ns)
+     - 1024x32 (ns)
+   * - period
+     - 8.138
+     - 8.138
+   * - setup uncertainty
+     - -0.25
+     - -0.25
+   * - clock to ``B_DOUT`` at 0.19 ns and 5.1 fF, with 5% late derate
+     - -6.95
+     - -7.86
+   * - setup of the capture register (``sg13g2_sdfrbpq_1``)
+     - -0.32
+     - -0.32
+   * - margin
+     - 0.62
+     - -0.29
+
+These figures leave out the wire, so they hold for a register at the pin.
+Even at the table's lightest point (8 ps of clock slew and 0.8 fF) the
+access takes 7.41 ns, 7.78 ns with derate, and the margin is -0.21 ns. No
+placement of the capture register closes the path. At 0.35 ns of clock
+slew and the pin's full 64 fF the access takes 7.64 ns, the pin's output
+slew of 0.23 ns raises the setup to 0.39 ns, and the margin is -0.53 ns.
+
+A later capture clock gains its extra delay less the 5% early derate, so
+the capture registers would need their clocks 0.30 to 0.56 ns after the
+macros'. The skew limit of 0.6 ns counts every register and macro clock
+pin, and release 1.3's local tree already spread 0.36 ns without such an
+offset, so even the smaller figure takes the tree over the limit. The
+capture register's own path to the window, across the channel to the east
+strip, would also lose the same time.
+
+The derivative therefore takes the read data two edges after the read. Each
+lane's capture register, 128 flops loaded at every edge ``R + 1``, is
+removed, and the window and operand registers, which loaded from it at
+``R + 2``, load straight from the buffer outputs at ``R + 2``. The
+derivative's functional constraints set a multicycle path of 2 for setup and
+1 for hold from the buffer macros, with the reason. The hold check thus
+stays at the read edge. Data from a read at edge ``E`` must not reach a
+register before that register's hold window at ``E`` closes, and the fast
+corner's earliest output, 2.68 ns after the clock, meets that easily.
+
+Timing analysis can't see whether the data of a read at ``R`` is still on
+the pins at ``R + 2``. The kit's data sheet shows the output held through
+cycles without an operation, so the data stays as long as the buffer is not
+read at ``R + 1``. Each buffer has its main read at ``R = P + 4 + 4j + k``,
+as in the block, and its next main read at ``R + 4``. For a step of 2 the
+skipped sample is now read at ``R - 2`` instead of ``R - 1``, and the window
+takes it at ``R``, one edge earlier than in the block. The rule is that no
+register takes a buffer's data at an edge that follows a read of that buffer
+by one edge. While the read side runs, a read of a buffer is followed by its
+next read two edges later at the earliest, so every load meets the rule.
+
+.. list-table:: Reads of one buffer around its main read
+   :header-rows: 1
+
+   * - Read at
+     - Kind
+     - Loaded at
+     - Edge that must not read the buffer
+   * - ``R - 2``
+     - prefetch, step of 2
+     - ``R``
+     - ``R - 1``
+   * - ``R``
+     - main read
+     - ``R + 2``
+     - ``R + 1``
+   * - ``R + 2``
+     - prefetch of the next slot, step of 2
+     - ``R + 4``
+     - ``R + 3``
+
+Reads of slots that a slip or a freeze cancels still reach the memories
+(section *Read control*). After a slip, a killed slot's read of a buffer at
+``P + 3 + k``, with ``k`` the buffer's slot position, and the new first slot's
+read of it at ``P + 4 + k`` can be consecutive. This is harmless, because a
+killed slot loads nothing (``window_en`` is gated by the slot's live mark),
+and the first slot has no prefetch, so no load follows the earlier read by one
+edge.
+
+The earlier prefetch needs the step of a slot one edge earlier. Buffers 0 and
+4 are read first in a slot, and their read enables and address copies are
+registers at their pins. In the block these registers load the prefetch one
+edge after read control advances the phase, from the token line. For a
+prefetch at ``R - 2`` they must load at that edge itself, before the token
+line holds the step. Read control therefore computes the step one cycle ahead.
+At the slot position where the increment is loaded, a flag ``step_two`` takes
+the carry of the increment plus the phase into bit 25, which is exactly a step
+of 2. The flag skips the clamp on the increment, which can change that carry
+only at a phase of 0, where a step of 2 never occurs. The prefetch enable of
+buffers 0 and 4 is the slot start gated by this registered flag, so the phase
+adder stays off the path that crosses the die, and only the slot-start logic
+and about 2 mm of buffered wire remain on it. An assertion, ``step_ahead``,
+checks at every slot start that ``step_two`` equals a step of 2 from the
+adder. Buffers 1 to 3 and 5 to 7 take their prefetch from the token line, one
+position earlier than in the block. The flag's own path runs from the loop's
+registers through the increment sum and a second adder to the compare. It is
+one adder longer than the increment's path, but it stays inside read control
+and has the whole local cycle.
+
+The read rule is checked in simulation by a second assertion in the RTL,
+``read_gap``, because the testbench doesn't reach inside the block. For every
+buffer ``b`` that feeds carrier ``c``, ``window_en[c] |-> !$past(rd_en[b])``
+holds, clocked on ``loc_clk`` and disabled during the local reset.
+``window_en[c]`` in the cycle before an edge loads the window at that edge,
+and ``$past(rd_en[b])`` is the enable that the buffer took at the edge before.
+The assertion must be seen to fail once, with the prefetch left at ``R - 1``,
+and it runs in every bench run, the slip, freeze and reset runs included. The
+bench also holds the reference fill at 1008, a delay that needs more than 512
+samples of buffer, and at 16. At 1008 it applies a link reset alone and a
+local reset alone and checks the samples after each.
+
+.. list-table:: Buffer output to window or operand register, slow corner
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - two periods
+     - 16.276
+   * - setup uncertainty
+     - -0.25
+   * - clock to ``B_DOUT`` at the table's slowest point, 7.71 with 5% derate
+     - -8.10
+   * - setup at 0.23 ns of data slew
+     - -0.39
+   * - clock skew at its limit
+     - -0.60
+   * - left for the wire, its buffers and the operand multiplexer
+     - 6.93
+
+The farthest pins, at the west end of the west column, lie about 2.9 mm of
+route from the far side of the east strip. A ``B_DOUT`` pin may drive 0.064
+pF, about 330 um of wire at the slow corner, so placement buffers the read
+data. With ``sg13g2_buf_4`` every 300 um, the flow's signal wire (2.07
+ohm/um, and 0.194 fF/um at the slow corner) costs about 0.92 ns/mm with
+derate, or 2.7 ns over 2.9 mm, which leaves about 4 ns for the multiplexer.
+
+.. list-table:: Lane edges of a sample read at ``R``
+   :header-rows: 1
+
+   * - Edge
+     - Block
+     - Long-reach derivative
+   * - ``R - 2``
+     -
+     - prefetch read of the skipped sample, step of 2
+   * - ``R - 1``
+     - prefetch read of the skipped sample, step of 2
+     -
+   * - ``R``
+     - buffer read, capture of the prefetched sample
+     - buffer read, window shift with the prefetched sample
+   * - ``R + 1``
+     - capture register beside the macro, window shift with the prefetched
+       sample
+     - no load from this buffer, its output settles
+   * - ``R + 2``
+     - window shift and operand select, from the capture register
+     - window shift and operand select, from the buffer output
+   * - ``R + 3`` to ``R + 7``
+     - products, tap sum, final add, shift and saturation
+     - as in the block
+   * - ``R + 8``
+     - output register, base revision
+     - as in the block
+   * - ``R + 10``
+     - output register, final revision
+     - as in the block
+
+The read, window and operand edges are the block's, and only the capture
+register goes. The two cycles from the read to the window are spent on the
+macro's access and the wire, as the block spent them on the access, the
+capture register and the wire, so no cycle is lost and none is won back. The
+read latency stays 8 local cycles in the base revision and 10 in the final
+revision, the same for every carrier, and the output timing from the frame
+strobe is unchanged.
+
+Die size
+^^^^^^^^
+
+The outline follows the block's rule, 54% utilization with the final
+revision's synthesized netlist after scan replacement, macros included. With
+``A`` the standard-cell area and ``M`` the macro area, the core is
+``C = (A + M) / 0.54``. A 3:2 die of height ``H`` with a margin ``m`` between
+die and core on every side gives ``(1.5 H - 2m)(H - 2m) = C``, so::
+
+    H = (5m + sqrt(m^2 + 6C)) / 3
+    W = 1.5 H
+
+``A`` is measured on the derivative's final netlist, and the run record
+gives it with the outline as set. The planning input is the locked ceiling's
+``A`` of 0.745 mm2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - delay buffer, 8 placed
+     - 685.49 x 385.37 um, 2.113 mm2 in all
+   * - coefficient memory, 2 placed
+     - 784.48 x 64.36 um, 0.101 mm2 in all
+   * - macros, ``M``
+     - 2.214 mm2
+   * - standard cells of the final revision, ``A`` (planning input)
+     - 0.745 mm2
+   * - core at 54%, ``C``
+     - (0.745 + 2.214) / 0.54 = 5.480 mm2
+   * - die at 3:2 with ``m`` = 15.5 um
+     - 2905.9 x 1937.2 um (5,629,400 um2, at most 5,630,000 by the lock)
+   * - core
+     - 2874.9 x 1906.2 um
+
+The macros alone fill 40.4% of this core, against 34.8% in the block. The
+core is snapped down to whole sites of 0.48 um and rows of 3.78 um, as in
+the block, which at the planning input gives 5989 sites by 504 rows and
+54.0%. Each 0.01 mm2 of ``A`` moves ``H`` by about 3.2 um. The removed
+capture registers take 256 scan flops, about 16,300 um2, out of ``A``. The
+spare islands, about 17,600 um2, are placed by the flow after the floorplan
+and count only in the routed figure.
+
+Arrangement
+^^^^^^^^^^^
+
+The buffers stand in two columns of four, in back-to-back pairs with a 30
+um gap, as in the block. Buffer ``k`` stands in row ``k div 2 + 1``, counted
+from the north, and in the west column when ``k`` is even. The core height
+less four rows of 385.37 um and two gaps leaves ``H_core - 1601.48`` um of
+channel, 304.8 um at the planning input. The middle channel serves four pin
+edges and each outer channel two, so the channel height is divided 1 : 2 : 1.
+Core coordinates at the planning input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - y (um)
+     - Contents
+   * - south channel
+     - 0 to 76.2
+     - pins of buffers 6 and 7
+   * - row 4
+     - 76.2 to 461.6
+     - buffers 6 and 7, R0, pins down
+   * - gap
+     - 461.6 to 491.6
+     - kept free of logic
+   * - row 3
+     - 491.6 to 876.9
+     - buffers 4 and 5, MX, pins up
+   * - middle channel
+     - 876.9 to 1029.3
+     - pins of buffers 2 to 5
+   * - row 2
+     - 1029.3 to 1414.7
+     - buffers 2 and 3, R0, pins down
+   * - gap
+     - 1414.7 to 1444.7
+     - kept free of logic
+   * - row 1
+     - 1444.7 to 1830.1
+     - buffers 0 and 1, MX, pins up
+   * - north channel
+     - 1830.1 to 1906.2
+     - pins of buffers 0 and 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip
+     - x (um)
+     - Contents
+   * - west strip
+     - 0 to 420
+     - link input, aligner, control and timing, unpacker, write distribution
+   * - west column
+     - 420 to 1105.5
+     - buffers 0, 2, 4 and 6
+   * - column gap
+     - 1105.5 to 1135.5
+     - kept free of logic
+   * - east column
+     - 1135.5 to 1821.0
+     - buffers 1, 3, 5 and 7
+   * - east strip
+     - 1821.0 to 2874.9
+     - read control, lane 0 and coefficient memory 0 (north half), lane 1
+       and coefficient memory 1 (south half), output registers at the middle
+       of the east edge
+
+The write side, the link bus and the write distribution, reaches the buffers
+from the west along the channels, and the read data leaves them eastward
+into the east strip. The coefficient memories stand at the north and south
+edges of the east strip with their pins facing inward, memory 0 in R0 and
+memory 1 in MX. Unlike the block's, they leave the outer channels their full
+height. Halos, the placement blockages on the gaps and the column gap, and
+the write stages and address copies along each pin edge are as in the block.
+
+Each buffer has 88 functional nets at its pin edge: 32 read data, 32 write
+data, 2 x 10 address and four enables (``A_MEN``, ``A_WEN``, ``B_MEN`` and
+``B_REN``). With its write pointer and write-valid flag, 12 nets that cross
+to the local side, about 100 nets of each buffer run along its channel. They
+run on the horizontal layers Metal3 and Metal5, whose tracks are 0.42 um
+apart, while Metal1 holds the rails and cell pins. Metal2 and Metal4 run
+vertically at 0.48 um, about 1428 tracks each under a buffer's pin edge of
+685.49 um, for its 380 pins.
+
+.. list-table:: Horizontal tracks of a channel
+   :header-rows: 1
+
+   * - Channel
+     - Height (um)
+     - Pin edges
+     - Nets, bound
+     - Tracks, Metal3 and Metal5
+     - Use at the bound
+   * - derivative, south or north
+     - 76.2
+     - 2
+     - 200
+     - 362
+     - 55%
+   * - derivative, middle
+     - 152.4
+     - 4
+     - 400
+     - 724
+     - 55%
+   * - block, south or north
+     - 177
+     - 2
+     - 200
+     - 846
+     - 24%
+   * - block, middle
+     - 282.6
+     - 4
+     - 400
+     - 1344
+     - 30%
+
+The bound puts every net of every buffer of a channel through one cross
+section. A real cross section carries about half of them, because a
+buffer's write nets end at its pins and its read nets start there, so the
+derivative's channels fill about a quarter of their horizontal tracks, and
+a Metal5 supply pair takes about 15 more where it crosses. The cells at a
+pin edge (about 92 flops of the write stage, the address copies and the
+synchronizers, about 84 hold delay cells on the 56 macro inputs, 32 read
+data buffers and the ties) take up to about 8,000 um2 per buffer, about 17%
+of a buffer's share of its channel outside the halos.
+
+Clocks
+^^^^^^
+
+The clock settings are the block's (section *Clock trees*). The local clock
+still enters at the south-west corner, and most of its loads are in the east
+strip, now about 2.9 mm away. The insertion delay is estimated per 600 um
+segment of the tree builder, ``sg13g2_buf_16`` driving the flow's clock wire
+at the slow corner.
+
+.. list-table:: Clock segment, slow corner
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - clock wire, capacitance scaled by 1.12
+     - 2.49 ohm/um, 0.162 fF/um
+   * - 600 um of wire
+     - 1.49 kOhm, 97 fF
+   * - ``sg13g2_buf_16`` input
+     - 15.9 fF
+   * - buffer delay at 0.2 ns of input slew into 113 fF
+     - 0.21 ns
+   * - wire delay, Elmore
+     - 0.10 ns
+   * - segment with 5% late derate
+     - 0.32 ns, or 0.54 ns/mm
+   * - two leaf levels (``sg13g2_buf_8`` into eight flops and 100 um), with
+       derate
+     - 0.35 ns
+
+The longest route from a clock port runs to the far corner of its loads. For
+``loc_clk`` that is the north-east corner of the east strip, 4.78 mm from the
+port (3.95 mm in the block). For ``lnk_clk``, which enters at the north end
+of the west edge and serves the west strip and the buffers' write side, it is
+buffer 7's write stage at the east end of the south channel, 3.68 mm away
+(3.31 mm in the block). The estimate is the segments of that route plus the
+leaf levels, checked against the block's routed trees of release 1.3.
+
+.. list-table:: Insertion delay, slow corner
+   :header-rows: 1
+
+   * - Clock
+     - Block, estimate (ns)
+     - Block, measured (ns)
+     - Derivative, estimate (ns)
+     - Derivative, scaled by the block's ratio (ns)
+   * - ``loc_clk``
+     - 2.47
+     - 2.39
+     - 2.91
+     - 2.82
+   * - ``lnk_clk``
+     - 2.13
+     - 2.27
+     - 2.32
+     - 2.49
+
+Both fit 3.0 ns, ``loc_clk`` by only 0.1 to 0.2 ns. Note that the tree
+stage's own figure uses the averaged wire and reads higher than the routed
+one (2.504 against 2.063 ns in the block), so judge the limit on the routed
+layout. If the routed figure is over 3.0 ns, the local clock's nets can be
+held to Metal4 and Metal5, whose resistance in the kit (0.63 and 0.68
+ohm/um) is about a quarter of the averaged clock wire's. That brings a
+segment to 0.22 ns with derate and the estimate to about 2.1 ns. Skew
+follows the balance of the tree more than its length. Release 1.3 read 0.36
+ns on ``loc_clk`` and 0.49 ns on ``lnk_clk`` at the slow corner, and even if
+skew grew with insertion delay the derivative would read 0.44 and 0.53 ns,
+under the 0.6 ns limit. The run record gives the measured figures.
+
+Power grid
+^^^^^^^^^^
+
+The grid is the block's (section *Power*): Metal1 rails joined to
+TopMetal1, TopMetal1 stripes every 75.6 um as the supply pins, the sparse
+Metal5 pairs every 151.2 um, and Metal5 stripes every 15 um over each macro.
+The 1024x32's shortest supply pin, the 47 um ``VDD!`` strip, gets three of
+those stripes, and the coefficient memory's 18.9 um pin stays the shortest.
+The feed points follow the same strap rule, which gives about 38 VDD
+stripes by 13 straps, or about 494 feed points on VDD (341 in the block).
+
+Static drop depends on the current drawn near each feed point, not on the
+size of the die. From the kit's typical Liberty, a 1024x32 takes 58.9 pJ per
+write and 48.3 pJ per read against 42.3 and 36.0 pJ for the 512x32. At 30.72
+million writes and reads a second per buffer that is 3.29 mW against 2.41
+mW, and 7.1 mW more for the eight. The base revision then draws about 59.6
+mW, or 49.7 mA at 1.2 V, about 0.10 mA per VDD feed point against the
+block's 0.128 mA, and the buffers draw less per area than the block's (12.5
+against 16.0 mW/mm2). The drop should therefore stay near the block's
+measured 0.05 to 0.08% (releases 1.1 and 1.3), far under the 3% limit, and
+would do so at twice that. The run record gives the measured drop.
+
+Spare islands
+^^^^^^^^^^^^^
+
+The spare cells and revision cells of release 1.3 are carried over (section
+*Spare cells and revision cells*): the same mix, every register within 150
+um of an island's centre and within 200 um of a placed spare flop of its
+own clock, every input and clock pin tied, and no spare on a scan chain. The
+derivative has no frozen layout to add them to, so its own flow places the
+islands by the same rule.
+
+The count follows the area over which the registers of each clock lie,
+rather than the number of cells. The derivative has about release 1.3's
+cells, less the capture registers, spread over 5.480 - 2.214 = 3.27 mm2 of
+core outside the macros against 3.750 - 1.306 = 2.44 mm2 in the block, 1.34
+times as much. Release 1.3 needed 99 islands for the base (39,799 placed
+cells) and 101 for the final revision (43,462), with every register within
+176 um of a spare flop of its own clock. The derivative should need about
+132 and 135 islands, with about 750 spare cells and 440 tie cells in the
+base. The run record gives the measured count and reach.
