@@ -5,7 +5,9 @@
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+set buffer_ram RM_IHPSG13_2P_512x32_c2_bm_bist
+if {[info exists ::env(BUFFER_RAM)]} { set buffer_ram $::env(BUFFER_RAM) }
+set macros [list $buffer_ram RM_IHPSG13_1P_64x64_c2_bm_bist]
 set suffix [dict get {slow {slow_1p08V_125C slow_1p08V_125C} typ {typ_1p20V_25C typ_1p20V_25C} fast {fast_1p32V_m40C fast_1p32V_m55C}} $corner]
 set cell_library $platform/lib/sg13g2_stdcell_[lindex $suffix 0].lib
 set libraries [list $cell_library]

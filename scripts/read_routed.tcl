@@ -16,7 +16,9 @@ foreach variable {DEF NETLIST} {
 # Read the kit, the memories and the routed layout
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set memories {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+set buffer_ram RM_IHPSG13_2P_512x32_c2_bm_bist
+if {[info exists ::env(BUFFER_RAM)]} { set buffer_ram $::env(BUFFER_RAM) }
+set memories [list $buffer_ram RM_IHPSG13_1P_64x64_c2_bm_bist]
 set lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
 foreach memory $memories {
     lappend lefs $sram/lef/$memory.lef

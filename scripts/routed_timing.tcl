@@ -19,7 +19,9 @@ if {$corner ni {slow fast}} { give_up "corner $corner is neither slow nor fast" 
 # Read the libraries of the corner
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+set buffer_ram RM_IHPSG13_2P_512x32_c2_bm_bist
+if {[info exists ::env(BUFFER_RAM)]} { set buffer_ram $::env(BUFFER_RAM) }
+set macros [list $buffer_ram RM_IHPSG13_1P_64x64_c2_bm_bist]
 set suffix [dict get {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}} $corner]
 foreach library [list $platform/lib/sg13g2_stdcell_[lindex $suffix 0].lib \
                      {*}[lmap macro $macros {set _ $sram/lib/${macro}_[lindex $suffix 1].lib}]] {
