@@ -191,9 +191,11 @@ include $(ROOT)/eco/eco1/eco1.mk
 include $(ROOT)/eco/eco2/eco2.mk
 include $(ROOT)/eco/eco3/eco3.mk
 include $(ROOT)/lr/lr.mk
+include $(ROOT)/lr/flow.mk
 include $(ROOT)/scripts/signoff.mk
 include $(ROOT)/scripts/handoff.mk
 include $(ROOT)/scripts/count_cells.mk
 include $(ROOT)/scripts/layout_compare.mk
 include $(ROOT)/scripts/buffer_nets.mk
 include $(ROOT)/scripts/pictures.mk
+include $(ROOT)/lr/checks.mk

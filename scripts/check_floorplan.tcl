@@ -18,17 +18,78 @@ proc give_up {text} {
     exit 1
 }
 
-# Read the flow's settings
-set config [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/config.mk"}]
-if {[catch {open $config} file]} { give_up "no flow settings at $config" }
-set settings {}
-foreach line [split [read $file] "\n"] {
-    if {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$} $line -> key value]} {
-        dict set settings $key $value
+# Expand make references from the settings and the environment
+# PROJECT_ROOT falls back to this checkout, as the flow is given it.
+set project_root [file dirname [file dirname [file normalize [info script]]]]
+proc expand {text} {
+    global settings project_root
+    for {set round 0} {[regexp {\$\(([A-Za-z_0-9]+)\)} $text reference name]} {incr round} {
+        if {$round > 20} { error "references nest too deep in $text" }
+        if {[dict exists $settings $name]} {
+            set value [dict get $settings $name]
+        } elseif {[info exists ::env($name)]} {
+            set value $::env($name)
+        } elseif {$name eq "PROJECT_ROOT"} {
+            set value $project_root
+        } else {
+            error "\$($name) is not set"
+        }
+        set text [string map [list $reference $value] $text]
+    }
+    return $text
+}
+
+# Read one settings file and the files it includes
+# An include is read where it stands, so that later lines override it as in make.
+proc read_settings {config} {
+    global settings included
+    if {[llength $included] > 8} { give_up "includes nest deeper than 8 at $config" }
+    if {[catch {open $config} file]} { give_up "no flow settings at $config" }
+    set lines [split [read $file] "\n"]
+    close $file
+    foreach line $lines {
+        if {[regexp {^\s*include\s+(.*?)\s*$} $line -> targets]} {
+            foreach target $targets {
+                if {[catch {expand $target} path]} { give_up "$config: include $target: $path" }
+                lappend included $path
+                read_settings $path
+            }
+        } elseif {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*([:?]?)=\s*(.*?)\s*$} $line -> key kind value]} {
+            if {$kind ne "?" || ![dict exists $settings $key]} { dict set settings $key $value }
+        }
     }
 }
-close $file
-puts "settings from $config"
+
+# Read the flow's settings
+set config [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/config.mk"}]
+set settings {}
+set included {}
+read_settings $config
+puts "settings from $config[expr {[llength $included] ? ", including [join $included {, }]" : ""}]"
+
+# Take the delay buffer macro as the flow does
+# The settings file wins over the environment, as in make, so a different
+# name in the environment means that the wrong settings were given.
+set buffer_ram RM_IHPSG13_2P_512x32_c2_bm_bist
+if {[dict exists $settings BUFFER_RAM]} {
+    if {[catch {expand [dict get $settings BUFFER_RAM]} buffer_ram]} { give_up "BUFFER_RAM: $buffer_ram" }
+    if {[info exists ::env(BUFFER_RAM)] && $::env(BUFFER_RAM) ne $buffer_ram} {
+        give_up "BUFFER_RAM is $::env(BUFFER_RAM) in the environment and $buffer_ram in $config"
+    }
+} elseif {[info exists ::env(BUFFER_RAM)]} {
+    set buffer_ram $::env(BUFFER_RAM)
+}
+
+# Pick the plan of this delay buffer
+# The long-reach derivative stands its coefficient memories at the core's
+# north and south edges in the east strip, and must carry the spare islands
+# and revision cells of release 1.3.
+set plans {
+    RM_IHPSG13_2P_512x32_c2_bm_bist {coefficients east_column spares optional}
+    RM_IHPSG13_2P_1024x32_c2_bm_bist {coefficients east_strip spares required}
+}
+if {![dict exists $plans $buffer_ram]} { give_up "no floorplan plan for the delay buffer $buffer_ram" }
+set plan [dict get $plans $buffer_ram]
 
 # Read the layout
 foreach variable {FLOW_HOME PDK_ROOT} {
@@ -39,7 +100,7 @@ if {![file readable $::env(DEF)]} { give_up "no readable DEF at $::env(DEF)" }
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 set lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef \
-              $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.lef]
+              $sram/$buffer_ram.lef $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.lef]
 foreach lef $lefs {
     if {[catch {read_lef $lef} message]} { give_up "LEF $lef: $message" }
 }
@@ -79,7 +140,7 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         set name [$inst getName]
-        if {[string match RM_IHPSG13_2P_512x32* [$master getName]] && [regexp {g_buf\\?\[(\d+)} $name -> index]} {
+        if {[$master getName] eq $buffer_ram && [regexp {g_buf\\?\[(\d+)} $name -> index]} {
             dict set buffers $index $inst
         } elseif {[string match RM_IHPSG13_1P_64x64* [$master getName]] && [regexp {g_lane\\?\[(\d+)} $name -> index]} {
             dict set coefficient_rams $index $inst
@@ -209,13 +270,28 @@ dict for {name side} $wanted {
 }
 verdict macro_orientation [expr {![llength $wrong]}] [expr {[llength $wrong] ? [join $wrong {; }] : "pins of all ten face their channels"}]
 
-# Place coefficient memories at the edges over the east column
+# Place coefficient memories at the north and south edges
 set misplaced {}
-lassign [dict get $boxes [[dict get $coefficient_rams 0] getName]] x0 y0 x1 y1
-if {$y0 < $row1_y1 || $x1 <= $east_x0 || $x0 >= $east_x1} { lappend misplaced "coefficient memory 0 is not north of row 1 over the east column" }
-lassign [dict get $boxes [[dict get $coefficient_rams 1] getName]] x0 y0 x1 y1
-if {$y1 > $row4_y0 || $x1 <= $east_x0 || $x0 >= $east_x1} { lappend misplaced "coefficient memory 1 is not south of row 4 under the east column" }
-verdict coefficient_memories [expr {![llength $misplaced]}] [expr {[llength $misplaced] ? [join $misplaced {; }] : "north and south edges, over the east column"}]
+if {[dict get $plan coefficients] eq "east_column"} {
+
+    # Stand them over and under the east column
+    lassign [dict get $boxes [[dict get $coefficient_rams 0] getName]] x0 y0 x1 y1
+    if {$y0 < $row1_y1 || $x1 <= $east_x0 || $x0 >= $east_x1} { lappend misplaced "coefficient memory 0 is not north of row 1 over the east column" }
+    lassign [dict get $boxes [[dict get $coefficient_rams 1] getName]] x0 y0 x1 y1
+    if {$y1 > $row4_y0 || $x1 <= $east_x0 || $x0 >= $east_x1} { lappend misplaced "coefficient memory 1 is not south of row 4 under the east column" }
+    set placed_text "north and south edges, over the east column"
+} else {
+
+    # Stand them on the core edges of the east strip
+    # They must leave the outer channels their full height, so each stands east of the buffer columns and on
+    # the core edge itself, with 0.5 um for snapping.
+    lassign [dict get $boxes [[dict get $coefficient_rams 0] getName]] x0 y0 x1 y1
+    if {$x0 < $east_x1 || abs($y1 - $core_y1) > 0.5} { lappend misplaced [format "coefficient memory 0 at %.2f %.2f is not at the core's north edge east of the buffers" $x0 $y0] }
+    lassign [dict get $boxes [[dict get $coefficient_rams 1] getName]] x0 y0 x1 y1
+    if {$x0 < $east_x1 || abs($y0 - $core_y0) > 0.5} { lappend misplaced [format "coefficient memory 1 at %.2f %.2f is not at the core's south edge east of the buffers" $x0 $y0] }
+    set placed_text "north and south core edges, in the east strip"
+}
+verdict coefficient_memories [expr {![llength $misplaced]}] [expr {[llength $misplaced] ? [join $misplaced {; }] : $placed_text}]
 
 # Check the keep-out widths
 # The gaps carry the clock trunks, so each must keep its 30 um; 0.5 um is allowed for snapping to the sites.
@@ -514,7 +590,9 @@ proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
 }
-if {![llength $spare_flops]} {
+if {![llength $spare_flops] && [dict get $plan spares] eq "required"} {
+    verdict spare_flops 0 "no spare flops in this layout, which its plan requires"
+} elseif {![llength $spare_flops]} {
     puts "      no spare flops in this layout: spare_flops and spare_reach not judged"
 } else {
     set spare_faults {}
@@ -573,7 +651,9 @@ foreach inst [$block getInsts] {
         dict set pairs $bit $side $inst
     }
 }
-if {![dict size $pairs]} {
+if {![dict size $pairs] && [dict get $plan spares] eq "required"} {
+    verdict revision_cells 0 "no revision cells in this layout, which its plan requires"
+} elseif {![dict size $pairs]} {
     puts "      no revision cells in this layout: revision_cells not judged"
 } else {
     set revision_faults {}

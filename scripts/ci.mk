@@ -9,7 +9,7 @@ PLACED_DEF = $(FLOW_BUILD)/3_place.def
 # Open tools that CI calls beside those of the tool include
 CI_OPEN_TOOLS = signoff openroad yosys verilator python3 make awk sha256sum realpath
 
-.PHONY: ci check-tools ci-flow ci-equivalence ci-eco1-bench ci-eco23-bench
+.PHONY: ci check-tools ci-flow ci-equivalence ci-eco1-bench ci-eco23-bench ci-lr-bench
 
 # Run every step, then fail if any step failed
 ci:
@@ -24,6 +24,7 @@ ci:
 	-@$(CI_STEP) latency $(MAKE) --no-print-directory -C tests/write_latency
 	-@$(CI_STEP) eco1_bench $(MAKE) --no-print-directory ci-eco1-bench
 	-@$(CI_STEP) eco23_bench $(MAKE) --no-print-directory ci-eco23-bench
+	-@$(CI_STEP) lr_bench $(MAKE) --no-print-directory ci-lr-bench
 	@echo "==== summary"
 	@awk -F '\t' '{ printf "%-12s %-5s %5d s\n", $$1, $$2, $$3; total += $$3 } $$2 != "PASS" { failed++ } \
 	  END { printf "%-12s %-5s %5d s\n", "total", "", total; exit failed > 0 }' $(CI_DIR)/steps.tsv
@@ -71,3 +72,10 @@ ci-eco23-bench: eco2-rtl eco2-final-rtl eco3-rtl eco3-final-rtl
 	for level in $(ECO23_LEVELS); do \
 	  signoff run signoff/$(DESIGN_NAME)_$$level.toml --only design,bench --out $(CI_DIR)/$${level}_bench || exit 1; \
 	done
+
+# Run the bench of both derivative revisions on their patched RTL, then every
+# run again in the simulator with the RTL's assertions on
+ci-lr-bench: lr-rtl lr-final-rtl
+	signoff run signoff/$(DESIGN_NAME)_lr.toml --only design,bench --out $(CI_DIR)/lr_bench
+	signoff run signoff/$(DESIGN_NAME)_final_lr.toml --only design,bench --out $(CI_DIR)/final_lr_bench
+	$(MAKE) --no-print-directory -C tests/lr_assertions BUILD=$(CI_DIR)/lr_assertions

@@ -24,8 +24,10 @@ foreach variable {FLOW_HOME PDK_ROOT BASE_DEF FINAL_DEF} {
 }
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+set buffer_ram RM_IHPSG13_2P_512x32_c2_bm_bist
+if {[info exists ::env(BUFFER_RAM)]} { set buffer_ram $::env(BUFFER_RAM) }
 set lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef \
-              $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.lef]
+              $sram/$buffer_ram.lef $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.lef]
 foreach lef $lefs {
     if {[catch {read_lef $lef} message]} { give_up "LEF $lef: $message" }
 }

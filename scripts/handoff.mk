@@ -19,18 +19,26 @@ HANDOFF_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # Liberty of each corner for the netlist and constraint checks, cells and then
 # memories, as sign-off reads them
-handoff_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$(2).lib \
+# A derivative names its own delay buffer for its targets.
+HANDOFF_BUFFER_RAM = RM_IHPSG13_2P_512x32_c2_bm_bist
+handoff_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(SRAM_DIR)/lib/$(HANDOFF_BUFFER_RAM)_$(2).lib \
 	$(SRAM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_$(2).lib
 HANDOFF_LIBS_slow = $(call handoff_libs,slow_1p08V_125C,slow_1p08V_125C)
 HANDOFF_LIBS_typ = $(call handoff_libs,typ_1p20V_25C,typ_1p20V_25C)
 HANDOFF_LIBS_fast = $(call handoff_libs,fast_1p32V_m40C,fast_1p32V_m55C)
 HANDOFF_LINK_LIBS = $(HANDOFF_LIBS_slow)
 HANDOFF_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	$(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+	$(SRAM_DIR)/lef/$(HANDOFF_BUFFER_RAM).lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 
 # Constraints that read without the sign-off helper, their generator and check
+# A derivative whose functional constraints source the block's names them in
+# HANDOFF_FUNC_SDC, and the step writes them out whole before generating.
 HANDOFF_SDC_DIR = $(ROOT)/constraints/handoff
 HANDOFF_SDC_CHECK = $(ROOT)/scripts/handoff_check_sdc.tcl
+HANDOFF_FUNC_SDC =
+
+# Release whose layout and abstract a revision keeps
+HANDOFF_RELEASE = 1.0
 
 HANDOFF_TARGETS = handoff final-handoff eco1-handoff eco1-final-handoff eco3-handoff eco3-final-handoff
 .PHONY: $(HANDOFF_TARGETS)
@@ -57,17 +65,23 @@ eco3-final-handoff: REVISION = final
 eco3-final-handoff: VIEW_NAME = final_eco3
 eco3-final-handoff: LAYOUT = $(ECO3_FINAL_FLOW)
 
-# Environment of every step
-$(HANDOFF_TARGETS): VIEWS = $(HANDOFF_DIR)/$(VIEW_NAME)
-$(HANDOFF_TARGETS): WORK = $(HANDOFF_SCRATCH)/$(VIEW_NAME)
-$(HANDOFF_TARGETS): STEP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) DESIGN_NAME=$(DESIGN_NAME) \
-	REVISION=$(VIEW_NAME) LAYOUT=$(LAYOUT) VIEWS=$(VIEWS) WORK=$(WORK) HANDOFF_CORNERS="$(HANDOFF_CORNERS)"
-$(HANDOFF_TARGETS): RUN = $(STEP_ENV) $(HANDOFF_STEPS)/run.sh
+# Environment of every step of the targets $(1)
+define handoff_environment
+$(1): VIEWS = $$(HANDOFF_DIR)/$$(VIEW_NAME)
+$(1): WORK = $$(HANDOFF_SCRATCH)/$$(VIEW_NAME)
+$(1): STEP_ENV = PLATFORM_DIR=$$(PLATFORM_DIR) SRAM_DIR=$$(SRAM_DIR) DESIGN_NAME=$$(DESIGN_NAME) \
+	REVISION=$$(VIEW_NAME) LAYOUT=$$(LAYOUT) VIEWS=$$(VIEWS) WORK=$$(WORK) HANDOFF_CORNERS="$$(HANDOFF_CORNERS)" \
+	BUFFER_RAM=$$(HANDOFF_BUFFER_RAM) FUNC_SDC=$$(HANDOFF_FUNC_SDC)
+$(1): RUN = $$(STEP_ENV) $$(HANDOFF_STEPS)/run.sh
+endef
+
+$(eval $(call handoff_environment,$(HANDOFF_TARGETS)))
 
 # Views of one revision
 # The flow's own folders are only read. Each step stops the hand-off when it
-# fails, and keeps its tool's whole output in a log under WORK.
-$(HANDOFF_TARGETS):
+# fails, and keeps its tool's whole output in a log under WORK. A revision
+# with no earlier release to keep leaves that compare out and says so.
+define handoff_views
 	@echo "hand-off views of the $(VIEW_NAME) revision from $(LAYOUT)"
 	@$(STEP_ENV) $(HANDOFF_STEPS)/prepare.sh
 
@@ -85,10 +99,10 @@ $(HANDOFF_TARGETS):
 	@DEF=$(LAYOUT)/6_final.def LEF=$(VIEWS)/$(DESIGN_NAME).lef PORTS=$(WORK)/ports.txt COUNTS=$(WORK)/counts.txt \
 	  $(RUN) $(WORK)/check_layout.log openroad -no_splash -threads 1 -exit $(HANDOFF_STEPS)/check_layout.tcl
 
-	@echo "comparing the layout and the abstract with release 1.0"
-	@$(RUN) $(WORK)/release_compare.log python3 $(ROOT)/scripts/layout_compare.py \
+	@echo "$(if $(HANDOFF_RELEASE),comparing the layout and the abstract with release $(HANDOFF_RELEASE),the $(VIEW_NAME) revision keeps no earlier release to compare with)"
+	$(if $(HANDOFF_RELEASE),@$(RUN) $(WORK)/release_compare.log python3 $(ROOT)/scripts/layout_compare.py \
 	  $(LAYOUT_REFERENCE)/$(DESIGN_NAME)_$(REVISION).layout $(LAYOUT)/6_final.def \
-	  $(LAYOUT_REFERENCE)/$(DESIGN_NAME)_$(REVISION)_abstract.layout $(VIEWS)/$(DESIGN_NAME).lef
+	  $(LAYOUT_REFERENCE)/$(DESIGN_NAME)_$(REVISION)_abstract.layout $(VIEWS)/$(DESIGN_NAME).lef)
 
 	@echo "checking the abstract's antenna areas against the layout"
 	@DEF=$(LAYOUT)/6_final.def LEF=$(VIEWS)/$(DESIGN_NAME).lef \
@@ -115,3 +129,7 @@ $(HANDOFF_TARGETS):
 	@echo "writing the manifest"
 	@SDC_DIR=$(patsubst $(ROOT)/%,%,$(HANDOFF_SDC_DIR)) $(STEP_ENV) $(HANDOFF_STEPS)/manifest.sh
 	@echo "hand-off views of the $(VIEW_NAME) revision: done"
+endef
+
+$(HANDOFF_TARGETS):
+	$(handoff_views)

@@ -27,7 +27,8 @@ endef
 
 # Build both revisions and their ECOs to GDS, then judge them one at a time
 # Every step runs and reports, and the target fails at the end if any failed.
-signoff: final final-layout eco1-layout eco1-final-layout eco2-layout eco2-final-layout eco3-layout eco3-final-layout
+signoff: final final-layout eco1-layout eco1-final-layout eco2-layout eco2-final-layout eco3-layout eco3-final-layout \
+	lr-layout lr-final-layout
 	@mkdir -p $(SIGNOFF_DIR)/steps
 	@rm -f $(SIGNOFF_DIR)/steps/steps.tsv
 	-@$(SIGNOFF_STEP) base signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_DIR)/$(DESIGN_NAME)
@@ -82,6 +83,7 @@ signoff: final final-layout eco1-layout eco1-final-layout eco2-layout eco2-final
 	$(call eco_level_steps,final_eco3,ECO3_FINAL,final)
 	-@$(SIGNOFF_STEP) eco23_resets $(MAKE) --no-print-directory -C tests/eco1_resets BUILD=$(SIGNOFF_DIR)/eco23_resets \
 	  REVISIONS="eco2 eco2_final eco3 eco3_final"
+	-@$(SIGNOFF_STEP) derivative $(MAKE) --no-print-directory signoff-lr SIGNOFF_LR_LAYOUTS=
 	@echo "==== sign-off summary"
 	@awk -F '\t' '{ printf "%-16s %-5s %6d s\n", $$1, $$2, $$3 } $$2 != "PASS" { failed++ } \
 	  END { exit failed > 0 }' $(SIGNOFF_DIR)/steps/steps.tsv

@@ -108,10 +108,11 @@ def abstract_antenna(path):
 
 
 # Read the kit's views and the final layout
+buffer_ram = os.environ.get("BUFFER_RAM") or "RM_IHPSG13_2P_512x32_c2_bm_bist"
 tech = Tech()
 for lef in [f"{os.environ['PLATFORM_DIR']}/lef/sg13g2_tech.lef",
             f"{os.environ['PLATFORM_DIR']}/lef/sg13g2_stdcell.lef",
-            f"{os.environ['SRAM_DIR']}/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef",
+            f"{os.environ['SRAM_DIR']}/lef/{buffer_ram}.lef",
             f"{os.environ['SRAM_DIR']}/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef"]:
     tech.readLef(lef)
 design = Design(tech)

@@ -13,6 +13,32 @@ for file in "$SDC_DIR/generate.tcl" "$SDC_DIR/compare.tcl" "$SDC_CHECK"; do
     fi
 done
 
+# Write a derivative's functional constraints out whole
+# The generator reads DESIGN_mode.sdc from the folder above its own and can't
+# follow a file that sources another, so the derivative's file is written
+# with the sourced file in place of that line, beside copies of the generator.
+if [ -n "$FUNC_SDC" ]; then
+    project=$(dirname "$SDC_DIR")
+    flat=$WORK/constraints
+    echo "writing $FUNC_SDC out whole in $flat"
+    mkdir -p "$flat/handoff"
+    cp "$SDC_DIR"/*.tcl "$flat/handoff/"
+    cp "$project/${DESIGN_NAME}_shift.sdc" "$flat/"
+    awk -v folder="$(dirname "$FUNC_SDC")" '
+        /^source \[file join \[file dirname \[file normalize \[info script\]\]\] [^ ]+\]$/ {
+            name = $NF
+            sub(/\]$/, "", name)
+            path = folder "/" name
+            if ((getline line < path) <= 0) { print "cannot read " path > "/dev/stderr"; exit 1 }
+            while ((getline line < path) > 0) print line
+            close(path)
+            next
+        }
+        { print }
+    ' "$FUNC_SDC" > "$flat/${DESIGN_NAME}_func.sdc" || { echo "writing $FUNC_SDC out whole: FAIL"; exit 1; }
+    SDC_DIR=$flat/handoff
+fi
+
 # Start one session in the background, THREADS at a time, with its output and
 # exit status in files of its own and the pattern of the lines to show
 logs=()
@@ -63,6 +89,15 @@ for corner in $corners; do
     done
 done
 finish "writing the block constraints"
+
+# Name the derivative's own file in the title lines
+if [ -n "$FUNC_SDC" ]; then
+    for corner in $corners; do
+        sdc=$VIEWS/${DESIGN_NAME}_func_$corner.sdc
+        sed -i "2s|from constraints/${DESIGN_NAME}_func.sdc,|from $FUNC_SDC,|" "$sdc"
+        sed -n 2p "$sdc" | grep -qF "from $FUNC_SDC," || { echo "$sdc does not name $FUNC_SDC: FAIL"; exit 1; }
+    done
+fi
 
 # Check each file and compare it with the project's, in plain sessions
 # A file is read on its own corner's netlist, parasitics and Liberty, and

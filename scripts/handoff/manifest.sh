@@ -25,7 +25,11 @@ origin() {
         *.sdc)
             corner=${1%.sdc}
             mode=${corner%_*}
-            echo "written by $SDC_DIR/generate.tcl from constraints/$mode.sdc on this netlist and the ${corner##*_} SPEF" ;;
+            project_sdc=constraints/$mode.sdc
+            if [ -n "$FUNC_SDC" ] && [ "$mode" = "${DESIGN_NAME}_func" ]; then
+                project_sdc="$FUNC_SDC, with the file that it sources written in,"
+            fi
+            echo "written by $SDC_DIR/generate.tcl from $project_sdc on this netlist and the ${corner##*_} SPEF" ;;
     esac
 }
 

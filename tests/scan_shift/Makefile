@@ -14,12 +14,13 @@ CHAINS ?= $(FLOW_BUILD)/reports/ihp-sg13g2/cpri_dfr/base/scan_chains.rpt
 BUILD ?= $(ROOT)/build/scan/shift
 NETLIST ?= $(BUILD)/cpri_dfr_scan.v
 
+BUFFER_RAM ?= RM_IHPSG13_2P_512x32_c2_bm_bist
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 MODEL_FILES = \
 	$(CELL_MODELS)/sg13g2_udp.v \
 	$(CELL_MODELS)/sg13g2_stdcell.v \
-	$(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+	$(SRAM_MODELS)/$(BUFFER_RAM).v \
 	$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
 	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
