@@ -1348,11 +1348,19 @@ gives it with the outline as set. The planning input is the locked ceiling's
 
 The macros alone fill 40.4% of this core, against 34.8% in the block. The
 core is snapped down to whole sites of 0.48 um and rows of 3.78 um, as in
-the block, which at the planning input gives 5989 sites by 504 rows and
-54.0%. Each 0.01 mm2 of ``A`` moves ``H`` by about 3.2 um. The removed
-capture registers take 256 scan flops, about 16,300 um2, out of ``A``. The
-spare islands, about 17,600 um2, are placed by the flow after the floorplan
-and count only in the routed figure.
+the block. The removed capture registers take 256 scan flops, about 16,300
+um2, out of ``A``. The spare islands are placed by the flow after the
+floorplan and count only in the routed figure.
+
+The final revision's netlist after scan replacement measured ``A`` = 0.756
+mm2 (2,970,428 um2 with the macros), 0.011 mm2 over the planning input, so
+the rule asks for a core of 5.501 mm2 and a die of about 2911 x 1941 um
+(5.65 mm2), which the lock's 5,630,000 um2 does not allow. The die is
+therefore 2904 x 1936 um (5,622,144 um2), the 3:2 outline on whole microns
+just inside the lock, with the core snapped to 5985 sites by 504 rows, 2872.8
+x 1905.12 um from (15.36, 15.12). The final revision fills it to 54.3% and
+the base to 53% after scan replacement, so the outline misses the 54% rule
+by 0.3 points, within its rounding.
 
 Arrangement
 ^^^^^^^^^^^
@@ -1361,9 +1369,16 @@ The buffers stand in two columns of four, in back-to-back pairs with a 30
 um gap, as in the block. Buffer ``k`` stands in row ``k div 2 + 1``, counted
 from the north, and in the west column when ``k`` is even. The core height
 less four rows of 385.37 um and two gaps leaves ``H_core - 1601.48`` um of
-channel, 304.8 um at the planning input. The middle channel serves four pin
-edges and each outer channel two, so the channel height is divided 1 : 2 : 1.
-Core coordinates at the planning input:
+channel, 303.6 um in the die as built. The middle channel serves four pin
+edges and each outer channel two, so a 1 : 2 : 1 split was planned. It
+overflowed 12,438 global-route edges in the final revision, because the
+unpacker and write distribution settle in the middle channel between the
+write stages, and setup was missed by 0.39 ns. The south channel therefore
+takes a fifth and the north channel a quarter, and the middle channel the
+rest. The north channel keeps a quarter and not a fifth, because at a fifth
+a Metal5 pair of the channel grid fell into the upper back-to-back gap and
+its via to TopMetal1 at the column gap broke the minimum-cut rule. Core
+coordinates as built, in die coordinates:
 
 .. list-table::
    :header-rows: 1
@@ -1372,31 +1387,31 @@ Core coordinates at the planning input:
      - y (um)
      - Contents
    * - south channel
-     - 0 to 76.2
+     - 15.12 to 75.60
      - pins of buffers 6 and 7
    * - row 4
-     - 76.2 to 461.6
+     - 75.60 to 460.97
      - buffers 6 and 7, R0, pins down
    * - gap
-     - 461.6 to 491.6
+     - 460.97 to 490.98
      - kept free of logic
    * - row 3
-     - 491.6 to 876.9
+     - 490.98 to 876.35
      - buffers 4 and 5, MX, pins up
    * - middle channel
-     - 876.9 to 1029.3
+     - 876.35 to 1043.28
      - pins of buffers 2 to 5
    * - row 2
-     - 1029.3 to 1414.7
+     - 1043.28 to 1428.65
      - buffers 2 and 3, R0, pins down
    * - gap
-     - 1414.7 to 1444.7
+     - 1428.65 to 1458.66
      - kept free of logic
    * - row 1
-     - 1444.7 to 1830.1
+     - 1458.66 to 1844.03
      - buffers 0 and 1, MX, pins up
    * - north channel
-     - 1830.1 to 1906.2
+     - 1844.03 to 1920.24
      - pins of buffers 0 and 1
 
 .. list-table::
@@ -1406,19 +1421,19 @@ Core coordinates at the planning input:
      - x (um)
      - Contents
    * - west strip
-     - 0 to 420
+     - 15.36 to 435.36
      - link input, aligner, control and timing, unpacker, write distribution
    * - west column
-     - 420 to 1105.5
+     - 435.36 to 1120.85
      - buffers 0, 2, 4 and 6
    * - column gap
-     - 1105.5 to 1135.5
+     - 1120.85 to 1151.04
      - kept free of logic
    * - east column
-     - 1135.5 to 1821.0
+     - 1151.04 to 1836.53
      - buffers 1, 3, 5 and 7
    * - east strip
-     - 1821.0 to 2874.9
+     - 1836.53 to 2888.16
      - read control, lane 0 and coefficient memory 0 (north half), lane 1
        and coefficient memory 1 (south half), output registers at the middle
        of the east edge
@@ -1449,18 +1464,24 @@ vertically at 0.48 um, about 1428 tracks each under a buffer's pin edge of
      - Nets, bound
      - Tracks, Metal3 and Metal5
      - Use at the bound
-   * - derivative, south or north
+   * - derivative, south
+     - 60.5
+     - 2
+     - 200
+     - 288
+     - 69%
+   * - derivative, north
      - 76.2
      - 2
      - 200
      - 362
      - 55%
    * - derivative, middle
-     - 152.4
+     - 166.9
      - 4
      - 400
-     - 724
-     - 55%
+     - 794
+     - 50%
    * - block, south or north
      - 177
      - 2
@@ -1477,7 +1498,7 @@ vertically at 0.48 um, about 1428 tracks each under a buffer's pin edge of
 The bound puts every net of every buffer of a channel through one cross
 section. A real cross section carries about half of them, because a
 buffer's write nets end at its pins and its read nets start there, so the
-derivative's channels fill about a quarter of their horizontal tracks, and
+derivative's channels fill about a quarter to a third of their horizontal tracks, and
 a Metal5 supply pair takes about 15 more where it crosses. The cells at a
 pin edge (about 92 flops of the write stage, the address copies and the
 synchronizers, about 84 hold delay cells on the 56 macro inputs, 32 read

@@ -99,3 +99,25 @@ signoff-lr: $(SIGNOFF_LR_LAYOUTS) lr-rtl lr-final-rtl
 	@awk -F '\t' '{ printf "%-16s %-5s %6d s\n", $$1, $$2, $$3 } $$2 != "PASS" { failed++ } \
 	  END { print (failed ? "derivative sign-off: FAIL, " failed " of " NR " steps did not pass" : \
 	  "derivative sign-off: PASS, " NR " steps"); exit failed > 0 }' $(LR_STEPS_DIR)/steps.tsv
+
+# Routed layout pictures of both levels
+.PHONY: lr-pictures
+
+lr-pictures: export BUFFER_RAM = $(LR_BUFFER_RAM)
+lr-pictures:
+	@mkdir -p $(PICTURES_DIR) $(PICTURES_SCRATCH)
+	$(call draw_picture,flow/image.tcl,$(LR_FLOW),$(DESIGN_NAME) long-reach base,$(DESIGN_NAME)_lr_routed)
+	$(call draw_picture,flow/image.tcl,$(LR_FINAL_FLOW),$(DESIGN_NAME) long-reach final revision,$(DESIGN_NAME)_final_lr_routed)
+
+# Time the paths from the delay buffers at both corners
+# The read data is taken two edges after the read, so these paths show the
+# margin of the multicycle read at the slow corner and of its hold at the fast.
+.PHONY: lr-read-path lr-final-read-path
+
+lr-read-path lr-final-read-path: export BUFFER_RAM = $(LR_BUFFER_RAM)
+lr-read-path lr-final-read-path: export FROM_MASTER = $(LR_BUFFER_RAM)
+lr-read-path lr-final-read-path: export SDC = $(LR_SDC_FILE)
+lr-read-path:
+	$(OWN_ENV) scripts/routed_timing.sh $(LR_FLOW)/6_final.def $(LR_FLOW)/read_path
+lr-final-read-path:
+	$(OWN_ENV) scripts/routed_timing.sh $(LR_FINAL_FLOW)/6_final.def $(LR_FINAL_FLOW)/read_path

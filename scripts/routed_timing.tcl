@@ -80,7 +80,8 @@ set ::clock_tree_built 1
 if {[catch {read_sdc $::env(SDC)} message]} { give_up "SDC $::env(SDC): $message" }
 source $platform/setRC.tcl
 
-# Report the worst paths of the corner, or the ENDPOINTS given
+# Report the worst paths of the corner, or those from the instances of
+# FROM_MASTER, or the ENDPOINTS given
 set side [dict get {slow max fast min} $corner]
 set check [dict get {slow setup fast hold} $corner]
 set report [open $::env(REPORT) w]
@@ -99,7 +100,13 @@ if {[info exists ::env(ENDPOINTS)] && $::env(ENDPOINTS) ne ""} {
         if {$worst eq "" || $slack < $worst} { set worst $slack }
     }
 } else {
-    set paths [lrange [find_timing_paths -path_delay $side -group_path_count 5 -sort_by_slack] 0 9]
+    set from {}
+    if {[info exists ::env(FROM_MASTER)] && $::env(FROM_MASTER) ne ""} {
+        set from [get_cells -hierarchical -filter "ref_name == $::env(FROM_MASTER)"]
+        if {![llength $from]} { give_up "no instance of $::env(FROM_MASTER)" }
+        set from [list -from $from]
+    }
+    set paths [lrange [find_timing_paths {*}$from -path_delay $side -group_path_count 5 -sort_by_slack] 0 9]
     if {![llength $paths]} { give_up "no $check path at the $corner corner" }
     foreach path $paths {
         set line [format "%s %8.4f %s -> %s" $check [get_property $path slack] \
