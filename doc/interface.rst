@@ -775,6 +775,15 @@ move by 504 samples (16.4 us) either way before ``FILL_OVERFLOW`` or
 ``FILL_UNDERFLOW`` is set, against 248 samples (8.1 us) around 256 in the
 block.
 
+After a reset of either domain the read side aligns again at a frame point,
+and the fill there is the same as before the reset only when the frame
+points stay in step with the buffer turns, that is when ``FRAME_CYCLES`` is
+a multiple of 4096, as its reset value (300 turns) is. With any other
+``FRAME_CYCLES`` the first frame point after the reset can find another fill,
+and you must read the fill and move the frame point again as above. The
+first frame after a re-lock of the link reads only samples written after the
+lock.
+
 Revision
 ^^^^^^^^
 

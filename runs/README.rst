@@ -536,6 +536,61 @@ One row per run that decided something. Timing is at the slow corner
      - 757,933 / 814,653
      - 55.0% / 56.5%
      - :doc:`make_signoff`, :doc:`release_1.3`
+   * - long-reach base 2: channels 1 : 2 : 1, clock buffers 600 um apart
+     - routed
+     - +0.416
+     - 0
+     - +0.105 (fast)
+     - 1,063 gcell edges
+     - 0
+     - not read
+     - not read
+     - 51.6%
+     - :doc:`long_reach`
+   * - long-reach final F3: channels 1 : 2 : 1, 1000 um
+     - routed
+     - -0.387
+     - not read
+     - +0.096 (fast)
+     - 12,438 gcell edges
+     - 0
+     - not read
+     - not read
+     - 54.3%
+     - :doc:`long_reach`
+   * - long-reach base 10: south a fifth, north a quarter, 1300 um
+     - routed
+     - +0.363
+     - 0
+     - +0.096 (fast)
+     - 604 gcell edges
+     - 0
+     - not read
+     - not read
+     - 51.6%
+     - :doc:`long_reach`
+   * - long-reach base with spare islands (cpri_dfr_lr): SIGNOFF PASS
+     - routed, full sign-off
+     - +0.505
+     - 0
+     - +0.096 (fast)
+     - 393 gcell edges
+     - 0
+     - 40,618
+     - 749,166
+     - 54.1%
+     - :doc:`long_reach`
+   * - long-reach final with spare islands (cpri_dfr_final_lr): SIGNOFF PASS
+     - routed, full sign-off
+     - +0.784
+     - 0
+     - +0.100 (fast)
+     - 4,117 gcell edges
+     - 0
+     - 43,607
+     - 801,807
+     - 55.1%
+     - :doc:`long_reach`
 
 Cell area is the placed standard-cell area without fill and macros, and the
 overflow is the router's last global-route figure. The release 1.1 rows come

@@ -209,3 +209,37 @@ Every check of the views passed.
    * - GDS
      - 58.4 MB
      - 62.2 MB
+
+Long-reach derivative
+---------------------
+
+``make lr-handoff`` and ``make lr-final-handoff`` wrote every view of both
+derivative revisions in the working tree of commit 6171552, from the
+layouts that their sign-off runs judged (about 6 min each on 4 threads,
+with a sign-off run beside them), into ``build/handoff/lr`` and
+``build/handoff/final_lr``. Every check of the views passed. The derivative
+has no earlier release, so there is no layout or abstract compare; its
+constraints carry the multicycle read of the derivative's functional
+constraints into every corner's file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Base
+     - Final
+   * - abstract, antenna areas against the layout
+     - 97 gate and 129 diffusion areas equal
+     - 97 gate and 188 diffusion areas equal
+   * - netlist against the layout
+     - 40,628 instances and 176,551 fill cells
+     - 43,617 instances and 173,687 fill cells
+   * - timing models, three corners
+     - PASS
+     - PASS
+   * - constraints of each mode and corner against the project's
+     - PASS, 3 corners in both modes
+     - PASS, 3 corners in both modes
+   * - GDS extent
+     - 2904 x 1936 um, 62.5 MB
+     - 2904 x 1936 um, 66.9 MB
