@@ -1615,3 +1615,13 @@ cells) and 101 for the final revision (43,462), with every register within
 176 um of a spare flop of its own clock. The derivative should need about
 132 and 135 islands, with about 750 spare cells and 440 tie cells in the
 base. The run record gives the measured count and reach.
+
+The flow places them after detailed placement, in the free sites nearest
+each island's centre, and places each revision pair beside the loads of its
+bit. On this die a spare flop can land up to 75 um from its centre where the
+logic is dense, and at release 1.3's cover of 150 um one register of the
+base lay 210.7 um from its spare flop. The islands are therefore chosen to
+cover every register within 130 um, and each serves one clock, because a
+centre joined between the places of two clocks can lie beyond the cover of
+both. The placement stage stops if any register lies more than 200 um from
+a spare flop of its own clock.
