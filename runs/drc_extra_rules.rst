@@ -201,3 +201,32 @@ Both runs shared the machine with the release run of the final ECO 3
 level, the clone's hand-offs and its ``make signoff``. The ECO 2 layouts
 were not run on their own: their cells are those of ECO 3, and only the
 two moved nets' wires differ.
+
+Release 2.0
+-----------
+
+The long-reach derivative's layouts of commit 6171552 were run with the
+kit's main deck and extra rules, without density, through configurations
+of their own that differ from sign-off's in ``[decks]`` alone::
+
+    signoff run signoff/cpri_dfr_lr_decks.toml --only drc --out build/drc_extra_lr
+    signoff run signoff/cpri_dfr_final_lr_decks.toml --only drc --out build/drc_extra_final_lr
+
+    PASS  drc          3 of 3 items passed, 3416 s      (base)
+    PASS  drc          3 of 3 items passed, 3652 s      (final)
+        note: density was not checked
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layouts
+     - Main deck and extra rules
+     - Density
+     - Time, base / final
+   * - release 2.0, long-reach derivative (commit 6171552)
+     - 0 markers in both (862 rules)
+     - not run
+     - 57 / 61 min
+
+Both runs shared the machine with the sign-off runs of both derivative
+levels and their hand-offs.
