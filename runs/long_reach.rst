@@ -7,8 +7,9 @@ and ``cpri_dfr_final_lr`` (final revision with the gain), laid out by
 ``build/lr_final/flow``. Its RTL and bench are release 1.3's with the patches
 in ``lr/``, and its layout settings are ``lr/config.mk`` on the block's flow.
 The figures below come from the layouts of commit 6171552 in the working
-tree, judged by sign-off one level at a time; the clean-checkout run is
-recorded in the section at the end.
+tree, judged by sign-off one level at a time; a clean checkout rebuilt the
+same layouts byte for byte and passed ``make signoff-lr`` (runs:
+clean-checkout sign-off).
 
 Bench first
 -----------

@@ -1,6 +1,65 @@
 Clean-checkout sign-off
 =======================
 
+Release 2.0
+-----------
+
+A fresh clone of commit 6171552, with an empty build folder and an empty
+HOME, first built both derivative layouts with ``make lr-layout`` and
+``make lr-final-layout`` on 8 threads, with a sign-off run beside them. Both
+DEFs equal the working tree's byte for byte. The clone was then brought to
+commit 25c7df4, which adds the run records and the derivative's figures in
+``runs/signoff.csv`` and changes no design file, and ``make signoff-lr``
+found the layouts current and judged the two levels one at a time, in 54
+min 29 s (3269 s). Every one of its 13 steps passed::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS cpri_dfr_lr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS cpri_dfr_final_lr: 31 passed; not applicable: rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time (s)
+   * - sign-off, base and final
+     - SIGNOFF PASS, SIGNOFF PASS
+     - 1430 and 1455
+   * - four-state reset check, RTL and the flow's netlist, each revision
+     - PASS
+     - 1 and 1
+   * - scan shift through all 16 chains, routed netlist, each revision
+     - PASS
+     - 2 and 3
+   * - clock insertion and skew, both corners, each revision
+     - PASS, the figures of the run record
+     - 58 and 85
+   * - floorplan and scan check, routed layout, each revision
+     - PASS
+     - 29 and 46
+   * - revision compare, macros and supply shapes
+     - PASS
+     - 17
+   * - write latency on the derivative's RTL
+     - PASS, 7 or 8 link cycles in each lane
+     - 2
+   * - every bench run of both revisions with the assertions on, and the
+       late-prefetch copy
+     - PASS, 24 runs
+     - 139
+
+``make signoff`` runs these steps as its step ``derivative`` after the
+levels of releases 1.0 to 1.3. It was not run whole on release 2.0: with
+this commit's scripts, the eight layouts of releases 1.0 to 1.3 rebuilt in
+the working tree with DEFs equal to the earlier ones by checksum, and their
+clean-checkout sign-off stands from commit 5c73a32 below.
+
+CI from a fresh clone of commit 25c7df4, with an empty environment, passed
+its ten steps in 801 s, the derivative's bench and assertion runs among them
+(167 s).
+
 Release 1.3
 -----------
 
