@@ -310,3 +310,43 @@ floorplan and scan check (24 verdicts each, ``spare_reach`` and
 compare, and the write latency on the derivative's RTL (7 or 8 link cycles
 in each lane). The kit's extra DRC rules are run apart (runs: DRC with the
 kit's extra rules).
+
+Release runs
+------------
+
+``signoff run --release`` was run on both derivative levels, one at a time,
+on layouts that ``make lr-layout`` and ``make lr-final-layout`` rebuilt from
+commit 8fc2ae3 in an empty build folder (8 threads, 3 min 22 s and 4 min 17
+s). Their DEFs equal those of the sign-off runs above byte for byte, since
+commit 8fc2ae3 has the design files of commit 6171552. A fresh clone of the
+same commit was building every layout of releases 1.0 to 2.0 beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Time
+   * - ``signoff run signoff/cpri_dfr_lr.toml --release``
+     - SIGNOFF PASS, 30 passed, ``record`` 22 of 22, ``goals`` 6 of 6
+     - 17 min 50 s
+   * - ``signoff run signoff/cpri_dfr_final_lr.toml --release``
+     - SIGNOFF PASS, 31 passed, ``record`` 22 of 22, ``goals`` 6 of 6
+     - 18 min 56 s
+
+The last lines::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS cpri_dfr_lr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS cpri_dfr_final_lr: 31 passed; not applicable: rebuilt, levels, faults
+
+Both runs read the figures of the run record: setup +0.505 / +0.784 ns,
+hold +0.096 / +0.100 ns, power 52.178 / 55.420 mW, read latency 8 / 10
+local cycles with no spread. The release runs do not run the kit's extra
+DRC rules (over 10,000 cells); they were run apart on the same layouts
+(runs: DRC with the kit's extra rules). Each run kept the three mutants
+that survive in both revisions, none of them in the derivative's changes
+(bench first, above).
