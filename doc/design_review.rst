@@ -445,7 +445,12 @@ section *Long-reach derivative* and the derivative's RTL and bench patches.
        before, and gives the links that have no valid value (first sample
        more than 4032 local cycles before the strobe or 65,471 after it).
        The integration notes point to it.
-     - Specification only, not tested.
+     - ``make -C tests/lr_offset_rule``: the rule applied from a trial on
+       frames of two to seventeen buffer turns, eight cases on each revision
+       (the example above among them, fills of 16, 512 and 1008, a trial
+       in the turn before), every one at ``d + 4 f`` with the fill and
+       ``smp_sof``'s sample checked. The rule without the added 4096, and
+       a trial one turn late, fail the ``smp_sof`` check.
    * - DR-40
      - The new concurrent assertions (``read_gap`` in ``loc_core``,
        ``step_ahead`` in ``rd_ctrl``) are not guarded against synthesis, and

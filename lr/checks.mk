@@ -95,6 +95,7 @@ signoff-lr: $(SIGNOFF_LR_LAYOUTS) lr-rtl lr-final-rtl
 	-@$(LR_STEP) revisions_lr $(LR_COMPARE)
 	-@$(LR_STEP) write_latency_lr $(LR_WRITE_LATENCY)
 	-@$(LR_STEP) assertions_lr $(MAKE) --no-print-directory -C tests/lr_assertions BUILD=$(SIGNOFF_DIR)/lr_assertions
+	-@$(LR_STEP) offset_rule_lr $(MAKE) --no-print-directory -C tests/lr_offset_rule BUILD=$(SIGNOFF_DIR)/lr_offset_rule
 	@echo "==== derivative sign-off summary"
 	@awk -F '\t' '{ printf "%-16s %-5s %6d s\n", $$1, $$2, $$3 } $$2 != "PASS" { failed++ } \
 	  END { print (failed ? "derivative sign-off: FAIL, " failed " of " NR " steps did not pass" : \

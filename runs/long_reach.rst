@@ -61,6 +61,111 @@ each (bit 61 of ``coef_data``, which no phase's three taps use, the
 unreset first stage of buffer 3's valid synchronizer, and ``running`` in
 read control without its reset), of the same kind as release 1.3's.
 
+``READ_OFFSET`` rule
+--------------------
+
+The specification's rule for ``READ_OFFSET`` (DR-39) needs frames of whole
+buffer turns, so it runs apart from the sign-off bench, in
+``tests/lr_offset_rule``. Its patch adds a run to copies of both
+revisions' benches, which starts the strobes ``d`` local cycles before the
+write of a turn's first sample on carrier 3, writes a trial ``T``, reads
+the trial fill from ``LOCAL_STATUS`` and writes ``T + 4 (f - f0)``, with
+4096 added for a trial in the turn before. Each case then checks the
+result against ``d + 4 f``, ``STICKY``, the fill over the next frames,
+``smp_sof`` at ``READ_OFFSET`` plus the latency after each strobe, and that
+the slot carrying ``smp_sof`` holds the radio frame's first sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``d``
+     - Trial
+     - Trial fill
+     - Fill asked
+     - ``READ_OFFSET``
+     - ``FRAME_CYCLES``
+   * - start
+     - 40
+     - 136
+     - 24
+     - 512
+     - 2088
+     - 8192
+   * - end
+     - 200
+     - 4200
+     - 1000
+     - 16
+     - 264
+     - 8192
+   * - before
+     - 40
+     - 0
+     - 1014
+     - 512
+     - 2088 (-2008 + 4096)
+     - 8192
+   * - before_low
+     - 1000
+     - 0
+     - 774
+     - 16
+     - 1064
+     - 8192
+   * - before_full
+     - 3000
+     - 0
+     - 274
+     - 1008
+     - 7032 (2936 + 4096)
+     - 8192
+   * - first
+     - -4000
+     - 0
+     - 1000
+     - 1008
+     - 32
+     - 8192
+   * - far
+     - 61000
+     - 63000
+     - 500
+     - 16
+     - 61064
+     - 65536
+   * - top
+     - 65400
+     - 65480
+     - 20
+     - 16
+     - 65464
+     - 69632
+
+All 16 runs passed on the derivative's RTL, eight on each revision, and the
+two wrong procedures on the base failed as they must: the rule without the
+added 4096 puts ``smp_sof`` one turn early, and a trial one turn after the
+write puts it one turn late (``make -C tests/lr_offset_rule``, 18 of 18 in
+61 s, in the working tree of commit 0594b8f). From ``before`` on the final
+revision and the first wrong procedure::
+
+    trial in the turn before: -2008 + 4096
+    computed READ_OFFSET 2088 for a fill of 512, d + 4 f = 2088
+    smp_sof after local edge 26677, 2102 edges after its strobe, marks sample 6144 of radio frame 1 (first 6144)
+    ERROR at 371095.8 ns: smp_sof after local edge 28659 marks sample 6144, -1024 from sample 7168, the first of radio frame 1
+    BENCH FAIL 4 errors in run offset_rule
+
+The test has limits. Its clocks are 3 ppm apart, so the loop always steps
+by one and the write never drifts against the strobe grid. The bench takes
+``d`` from the link timing and the write latency of 7 link cycles that the
+latency test measures, and software that knows the link delay only roughly
+is not modelled. It uses one reference carrier, one K28.5 lane and one
+seed, the wrong procedures run on the base alone, and after the step
+``smp_sof`` is held to within two samples of the frame's first. The links
+with no valid value are not simulated. ``make signoff-lr`` and CI run it
+too, and the clean-checkout runs recorded for release 2.0 (commits 25c7df4
+and 8fc2ae3) came before it.
+
 Trial netlist and outline
 -------------------------
 

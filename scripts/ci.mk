@@ -74,8 +74,10 @@ ci-eco23-bench: eco2-rtl eco2-final-rtl eco3-rtl eco3-final-rtl
 	done
 
 # Run the bench of both derivative revisions on their patched RTL, then every
-# run again in the simulator with the RTL's assertions on
+# run again in the simulator with the RTL's assertions on, and the READ_OFFSET
+# rule on frames of whole buffer turns
 ci-lr-bench: lr-rtl lr-final-rtl
 	signoff run signoff/$(DESIGN_NAME)_lr.toml --only design,bench --out $(CI_DIR)/lr_bench
 	signoff run signoff/$(DESIGN_NAME)_final_lr.toml --only design,bench --out $(CI_DIR)/final_lr_bench
 	$(MAKE) --no-print-directory -C tests/lr_assertions BUILD=$(CI_DIR)/lr_assertions
+	$(MAKE) --no-print-directory -C tests/lr_offset_rule BUILD=$(CI_DIR)/lr_offset_rule

@@ -6,6 +6,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 include $(ROOT)/tools/tools.mk
+include $(ROOT)/tests/lr_files.mk
 
 BUILD ?= $(ROOT)/build/lr_assertions
 SOURCES_lr = $(ROOT)/build/lr/src
@@ -14,17 +15,6 @@ SOURCES_late = $(BUILD)/late_prefetch/src
 
 TESTS = workload link_fast link_slow loss_of_frame link_reset local_reset reach registers map_swap strobe offset
 RUNS = $(addprefix lr.,$(TESTS)) $(addprefix lr_final.,$(TESTS) gain)
-
-SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-MODEL_FILES = \
-	$(CELL_MODELS)/sg13g2_udp.v \
-	$(CELL_MODELS)/sg13g2_stdcell.v \
-	$(SRAM_MODELS)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
-	$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-	$(SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
-	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-BENCH_FILES = model/cpri_dfr_model_pkg.sv tb/cpri_dfr_if.sv tb/cpri_dfr_tb_pkg.sv tb/cpri_dfr_tb.sv
 
 # Each run takes the simulator's four threads, so the runs go one at a time
 .NOTPARALLEL:
@@ -49,14 +39,6 @@ sources:
 	mkdir -p $(dir $(SOURCES_late))
 	cp -r $(SOURCES_lr) $(SOURCES_late)
 	patch -d $(SOURCES_late) -p1 --batch --fuzz=0 --no-backup-if-mismatch -i $(CURDIR)/late_prefetch.patch
-
-# File list of one copy: $(1) run folder, $(2) sources
-define file_list
-	@mkdir -p $(1)
-	@{ printf '%s\n' +define+FUNCTIONAL $(MODEL_FILES) $(2)/rtl/cpri_dfr_pkg.sv; \
-	  ls $(2)/rtl/*.sv | grep -v '/cpri_dfr_pkg.sv$$'; \
-	  printf '%s\n' $(addprefix $(2)/,$(BENCH_FILES)); } > $(1)/files.f
-endef
 
 # One run on one revision, named REVISION.TEST
 # A run passes with BENCH PASS and no failed assertion.
