@@ -602,6 +602,17 @@ One row per run that decided something. Timing is at the slow corner
      - 749,166 / 801,807
      - 54.1% / 55.1%
      - :doc:`make_signoff`, :doc:`long_reach`
+   * - release 2.0, clean checkout (commit 8fc2ae3): make signoff whole, 53 of 53 steps, SIGNOFF PASS at both derivative levels and the six ECO levels
+     - ten layouts to GDS, full sign-off of each
+     - +0.505 / +0.784
+     - 0
+     - +0.096 / +0.100 (fast)
+     - 393 / 4,117 gcell edges
+     - 0
+     - 40,618 / 43,607
+     - 749,166 / 801,807
+     - 54.1% / 55.1%
+     - :doc:`make_signoff`
    * - release 2.0 (commit 8fc2ae3, layouts rebuilt with the same DEFs): sign-off with ``--release`` of both derivative levels, SIGNOFF PASS
      - full sign-off of both
      - +0.505 / +0.784

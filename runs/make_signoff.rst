@@ -51,14 +51,63 @@ min 29 s (3269 s). Every one of its 13 steps passed::
      - 139
 
 ``make signoff`` runs these steps as its step ``derivative`` after the
-levels of releases 1.0 to 1.3. It was not run whole on release 2.0: with
-this commit's scripts, the eight layouts of releases 1.0 to 1.3 rebuilt in
-the working tree with DEFs equal to the earlier ones by checksum, and their
-clean-checkout sign-off stands from commit 5c73a32 below.
+levels of releases 1.0 to 1.3.
+
+A fresh clone of commit 8fc2ae3, which has the design files of commit
+6171552, then ran ``make signoff`` whole, with the locked files beside it,
+an empty build folder and an empty HOME. It first built all ten layouts
+with ``make final final-layout eco1-layout eco1-final-layout eco2-layout
+eco2-final-layout eco3-layout eco3-final-layout lr-layout
+lr-final-layout`` (27 min 17 s on 8 threads, beside two sign-off runs),
+and ``make signoff`` found them current and judged the ten levels one at a
+time, in 156 min 13 s on 8 threads, with CI beside it for part of the time.
+Every one of its 53 steps passed, the derivative's 13 among them::
+
+    SIGNOFF OPEN cpri_dfr (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN cpri_dfr_final (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cpri_dfr_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cpri_dfr_final_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cpri_dfr_eco2: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cpri_dfr_final_eco2: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cpri_dfr_eco3: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cpri_dfr_final_eco3: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cpri_dfr_lr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cpri_dfr_final_lr: 31 passed; not applicable: rebuilt, levels, faults
+    derivative sign-off: PASS, 13 steps
+
+Every level's ``record`` passed (21 of 21 at releases 1.1 to 1.3, 22 of
+22 at the derivative), so each figure equals the one recorded at its
+release. The release 1.1 levels read OPEN on their placed-cell goals
+alone, as at release 1.3. The derivative's DEFs equal those of the working
+tree byte for byte. The clone's DEFs, by the first 16 digits of their
+SHA-256, for later rebuilds to compare with:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - DEF
+   * - base, final (release 1.1)
+     - ``13a442b847a93ae3``, ``5d3ed55afa54e9fc``
+   * - ECO 1, base and final
+     - ``edd41000a9966d76``, ``452dfe1604df57a9``
+   * - ECO 2, base and final
+     - ``7476c2202e633bcd``, ``549607acd69e3ab4``
+   * - ECO 3, base and final
+     - ``bf658ec3437a14ae``, ``dbc6787cbe5c7e6c``
+   * - derivative, base and final
+     - ``bfde01dfaae944ce``, ``a3647839a9278acf``
+
+The test of the ``READ_OFFSET`` rule (``tests/lr_offset_rule``), which
+``make signoff-lr`` runs from commit cff58ba on, came after this run and
+passed on its own, 18 of 18 (runs: long-reach derivative).
 
 CI from a fresh clone of commit 25c7df4, with an empty environment, passed
 its ten steps in 801 s, the derivative's bench and assertion runs among them
 (167 s).
+CI from a fresh clone of commit cff58ba, with an empty environment and
+``make signoff`` beside it, passed its ten steps in 652 s, the derivative's
+bench, assertion and ``READ_OFFSET`` rule runs among them (222 s).
 
 Release 1.3
 -----------
