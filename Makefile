@@ -190,6 +190,7 @@ include $(ROOT)/eco/final/final.mk
 include $(ROOT)/eco/eco1/eco1.mk
 include $(ROOT)/eco/eco2/eco2.mk
 include $(ROOT)/eco/eco3/eco3.mk
+include $(ROOT)/eco/eco4/eco4.mk
 include $(ROOT)/lr/lr.mk
 include $(ROOT)/lr/flow.mk
 include $(ROOT)/scripts/signoff.mk

@@ -270,7 +270,9 @@ Link registers
      - 0
      - [0] ``LOF_SEEN``, [1] ``MAP_CONFLICT``, [2] ``LOCAL_RESET_SEEN``,
        [3] ``STROBE_SLIP``, [4] ``STROBE_MISSING``, [5] ``FILL_OVERFLOW``,
-       [6] ``FILL_UNDERFLOW``
+       [6] ``FILL_UNDERFLOW``, [7] ``COEF_LOST`` (release 1.4 only, see
+       *Coefficient word lost in a link reset*; bit 7 reads 0 in the other
+       releases)
    * - 0x0003
      - ``CRC_ERRORS``
      - RW
@@ -554,18 +556,77 @@ Both resets together
 Local reset alone, power-up and the coefficient rule
   Unchanged from release 1.1.
 
+Coefficient word lost in a link reset
+-------------------------------------
+
+This section gives the behaviour of both ECO 4 revisions (release 1.4,
+``ID`` 0xCDF02103 and 0xCDF02203). Everything else on this page, and the
+section *Link reset alone in ECO 1*, holds for them as for release 1.3.
+
+A coefficient word is *outstanding* from the link cycle in which its
+``COEF_HI`` write is executed until the control unit takes the local side's
+acknowledge of it, which the local side gives once the word is in both
+lanes' memories. The control unit holds at most two outstanding words, one
+in transfer and one waiting behind it, so the words at stake are those of
+the last two ``COEF_HI`` writes. With the bridge idle a word is outstanding
+for about 20 link cycles.
+
+A link reset that begins while a word is outstanding may lose it. The word
+is lost if the local side had not taken the transfer's request when the
+reset began, and it is written if the local side had taken it; the control
+unit can't tell which, because the reset clears its state. In release 1.4
+the block shows such a reset in ``STICKY`` bit 7, ``COEF_LOST``:
+
+``COEF_LOST`` set
+  After a link reset alone that began while a word was outstanding, or
+  while ``COEF_LOST`` was set. The control unit sets the bit when it takes
+  the first status transfer from the local side after the reset, which
+  comes within 64 link cycles after the later of the reset's end and the
+  local side leaving reset, so before the link can lock, and a read after
+  the re-lock finds it set. A word that the reset lost always sets the bit.
+  The bit is also set when the local side had already taken the word and
+  written it, if the reset began before the local side's acknowledge
+  reached the control unit: the last few link cycles of each word's time
+  outstanding. The bit then says that a word *may* have been lost.
+
+``COEF_LOST`` not set
+  After a link reset alone with no word outstanding and ``COEF_LOST``
+  clear; after a local reset alone, in which an outstanding word is sent
+  again when the local reset ends (as in release 1.1); after both resets,
+  or a local reset that begins after the link reset but before the local
+  side's first status after it reaches the control unit, since every phase
+  must then be written again; and after power-up, when ``STICKY`` reads 0.
+  A local reset after the bit is set leaves it set.
+
+Clearing
+  Write 1 to bit 7 of ``STICKY``. An event in the same cycle wins, as for
+  the other bits. A link reset returns ``STICKY`` to 0, but while
+  ``COEF_LOST`` is set the control unit keeps its mark of the lost word
+  through the next link reset, so the bit is set again when the first status
+  after that reset arrives: a loss stays shown until you clear it, however
+  often the link drops before the re-lock.
+
+The bit does not name the lost phase, which the block does not keep. After a
+re-lock with ``COEF_LOST`` set, write again the phases of your last two
+``COEF_HI`` writes before the reset, or all 64 phases if you don't know them,
+and then write 0x80 to ``STICKY``. A phase written again with the same word
+changes no sample. The re-lock sequence is in the integration notes (section
+*Start-up and resets*).
+
 Revision field
 --------------
 
 Bits [15:8] of ``ID`` tell software which revision it talks to. Bits [3:0]
 are 1 for the base revision and 2 for the final revision of the block, and
 3 and 4 for those of the long-reach derivative. Software must take the
-register map and the behaviour from them alone. Bits [7:4] count, in
-binary, the metal-only changes made on the base layers of release 1.3,
-which ECO 2 laid down, or in the derivative on its own base layers of
-release 2.0; they change no register and no behaviour. A later
-change of the base layers starts the count at 0 again. Software reads ``ID``
-like any other register.
+register map and the behaviour from them and from bits [7:4]. Bits [7:4]
+count, in binary, the metal-only changes made on the base layers of release
+1.3, which ECO 2 laid down, or in the derivative on its own base layers of
+release 2.0. The first (ECO 3, release 1.3) changes no register and no
+behaviour; the second (ECO 4, release 1.4) adds ``COEF_LOST`` (section
+*Coefficient word lost in a link reset*). A later change of the base layers
+starts the count at 0 again. Software reads ``ID`` like any other
+register.
 
 .. list-table::
    :header-rows: 1
@@ -598,6 +659,14 @@ like any other register.
      - final
      - 0x12
      - 0xCDF01203
+   * - 1.4 (ECO 4)
+     - base
+     - 0x21
+     - 0xCDF02103
+   * - 1.4 (ECO 4)
+     - final
+     - 0x22
+     - 0xCDF02203
    * - 2.0 (long reach)
      - base
      - 0x03
@@ -615,7 +684,7 @@ From ECO 2 on, each of the eight bits of the field is driven by one of a pair
 of cells that lie side by side, one tied high and one tied low. A metal-only
 change can therefore set any bit to either value by moving its wire from one
 cell of the pair to the other, without touching the base layers. ECO 3 sets
-bit 4 in both revisions this way. Bits [31:16] and [7:0] are constants of the
+bit 4 in both revisions this way, and ECO 4 clears bit 4 and sets bit 5. Bits [31:16] and [7:0] are constants of the
 logic and can't be changed in metal alone.
 
 Where requests meet

@@ -1,0 +1,50 @@
+# ECO 4 (release 1.4): a coefficient word lost in a link reset, shown in
+# STICKY, on the spare cells of release 1.3 in metal alone
+
+ECO4_BUILD ?= build/eco4
+ECO4_FINAL_BUILD ?= build/eco4_final
+
+ECO4_PATCHES = $(ECO3_PATCHES) eco/eco4/rtl.patch eco/eco4/tb.patch
+ECO4_FINAL_PATCHES = $(ECO3_FINAL_PATCHES) eco/eco4/final_rtl.patch eco/eco4/final_tb.patch
+
+ECO4_RTL_FILES = $(addprefix $(ECO4_BUILD)/src/,$(RTL_FILES) rtl/rev_cells.sv)
+ECO4_FINAL_RTL_FILES = $(addprefix $(ECO4_FINAL_BUILD)/src/,$(RTL_FILES) rtl/gain_stage.sv rtl/rev_cells.sv)
+
+ECO4_NETLIST = $(ECO4_BUILD)/synth/$(DESIGN_NAME).v
+ECO4_FINAL_NETLIST = $(ECO4_FINAL_BUILD)/synth/$(DESIGN_NAME).v
+
+$(eval $(call eco23_sources,ECO4,eco4))
+$(eval $(call eco23_sources,ECO4_FINAL,eco4-final))
+
+ECO4_LAYOUT_SCRIPTS = eco/eco4/fix_map.py eco/eco4/spares.tcl eco/nets.tcl eco/eco2/revision.py flow/config.mk \
+	eco/eco4/eco4.mk
+ECO4_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+# ECO 4 layout of one revision on its routed database of ECO 3
+# $(1): variable prefix, $(2): ECO 4 build folder, $(3): the ECO 3 prefix,
+# $(4): patched netlist
+define eco4_layout
+$(1)_FLOW := $(abspath $(2))/flow
+$(1)_RESULTS := $$($(1)_FLOW)/results/ihp-sg13g2/$(DESIGN_NAME)/base
+
+$$($(1)_FLOW)/spares.sha256: $$($(3)_FLOW)/6_final.def $(4) FORCE
+	$$(call input_hash,$$@,$$($(3)_RESULTS)/6_final.odb $(4) $$(ECO4_LAYOUT_SCRIPTS),eco4 spares)
+
+# Gate map on the islands, spares wired, changed nets routed, final report, DEF and GDS
+$$($(1)_FLOW)/6_final.def: $$($(1)_FLOW)/spares.sha256
+	@echo "ECO 4 in $$($(1)_FLOW)"
+	mkdir -p $$($(1)_RESULTS)
+	cp $$($(3)_RESULTS)/6_final.odb $$($(1)_RESULTS)/eco_0_start.odb
+	cp $$($(3)_RESULTS)/6_final.sdc $$($(1)_RESULTS)/eco_0_start.sdc
+	python3 eco/eco2/revision.py $(4) -o $$($(1)_FLOW)/revision.tsv
+	python3 eco/eco4/fix_map.py $$($(3)_FLOW)/6_final.def $$(ECO4_LIBERTY) -o $$($(1)_FLOW)/changes.tsv \
+	  --report $$($(1)_FLOW)/fix_map.tsv
+	$$(call eco_orfs,$$($(1)_FLOW),$(4)) run RUN_SCRIPT=$(ROOT)/eco/eco4/spares.tcl RUN_LOG_NAME_STEM=eco_1_spares \
+	  REVISION_BITS=$$($(1)_FLOW)/revision.tsv ECO_CHANGES=$$($(1)_FLOW)/changes.tsv
+	$$(call eco_finish,$$($(1)_FLOW),$(4),$$($(1)_RESULTS))
+endef
+
+$(eval $(call eco4_layout,ECO4,$(ECO4_BUILD),ECO3,$(ECO4_NETLIST)))
+$(eval $(call eco4_layout,ECO4_FINAL,$(ECO4_FINAL_BUILD),ECO3_FINAL,$(ECO4_FINAL_NETLIST)))
+$(eval $(call eco_reports,ECO4,ECO3,eco4))
+$(eval $(call eco_reports,ECO4_FINAL,ECO3_FINAL,eco4-final))
