@@ -580,22 +580,26 @@ the block shows such a reset in ``STICKY`` bit 7, ``COEF_LOST``:
 ``COEF_LOST`` set
   After a link reset alone that began while a word was outstanding, or
   while ``COEF_LOST`` was set. The control unit sets the bit when it takes
-  the first status transfer from the local side after the reset, which
-  comes within 64 link cycles after the later of the reset's end and the
-  local side leaving reset, so before the link can lock, and a read after
-  the re-lock finds it set. A word that the reset lost always sets the bit.
-  The bit is also set when the local side had already taken the word and
-  written it, if the reset began before the local side's acknowledge
-  reached the control unit: the last few link cycles of each word's time
-  outstanding. The bit then says that a word *may* have been lost.
+  the local side's first status transfer after the reset, which comes within
+  64 link cycles after the later of the reset's end and the local side
+  leaving reset, so before the link can lock, and a read after the re-lock
+  finds it set. A word that the reset lost always sets the bit, unless a
+  local reset also falls in the re-lock (below). The bit is also set when
+  the local side had already taken the word and written it, if the reset
+  began before the local side's acknowledge reached the control unit: the
+  last few link cycles of each word's time outstanding. The bit then says
+  that a word *may* have been lost.
 
 ``COEF_LOST`` not set
   After a link reset alone with no word outstanding and ``COEF_LOST``
-  clear; after a local reset alone, in which an outstanding word is sent
-  again when the local reset ends (as in release 1.1); after both resets,
-  or a local reset that begins after the link reset but before the local
-  side's first status after it reaches the control unit, since every phase
-  must then be written again; and after power-up, when ``STICKY`` reads 0.
+  clear, and after a local reset alone, in which an outstanding word is sent
+  again when the local reset ends (as in release 1.1). After both resets, or
+  a local reset that begins after the link reset but before the local side
+  sends its first status after it, the first status is the first since the
+  local reset, so it sets nothing and the control unit drops its mark of the
+  word: every phase must then be written again, and ``LOCAL_STATUS`` bit 18
+  reads 0 until they are. A local reset that begins within a few link cycles
+  of that status can fall either way. After power-up ``STICKY`` reads 0.
   A local reset after the bit is set leaves it set.
 
 Clearing
@@ -604,12 +608,20 @@ Clearing
   ``COEF_LOST`` is set the control unit keeps its mark of the lost word
   through the next link reset, so the bit is set again when the first status
   after that reset arrives: a loss stays shown until you clear it, however
-  often the link drops before the re-lock.
+  often the link drops before the re-lock, unless a local reset also falls
+  in one of those re-locks, after which ``LOCAL_STATUS`` bit 18 shows that
+  every phase must be written.
+
+Only executed writes count. A ``COEF_HI`` packet that is still on the link,
+or in a control word that is not executed because the aligner has lost lock,
+is lost with the link like any other write and does not set the bit, so you
+must also send again every coefficient write that you sent after the last
+read whose return you received before the loss of lock.
 
 The bit does not name the lost phase, which the block does not keep. After a
 re-lock with ``COEF_LOST`` set, write again the phases of your last two
-``COEF_HI`` writes before the reset, or all 64 phases if you don't know them,
-and then write 0x80 to ``STICKY``. A phase written again with the same word
+executed ``COEF_HI`` writes before the reset, or all 64 phases if you don't
+know them, and then write 0x80 to ``STICKY``. A phase written again with the same word
 changes no sample. The re-lock sequence is in the integration notes (section
 *Start-up and resets*).
 

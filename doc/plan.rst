@@ -1063,6 +1063,310 @@ netlist's fan-in cones of the registers that read the revision cells (the
 takes out the old logic that no longer has a load. ECO 3 then sets bit 4
 in both revisions by moving one net.
 
+ECO 4
+-----
+
+ECO 4 (release 1.4) is the first change of function in metal alone. It adds
+``STICKY`` bit 7, ``COEF_LOST`` (interface specification, section
+*Coefficient word lost in a link reset*), on spare cells of ECO 2's islands,
+and sets the revision field to 0x21 (base) and 0x22 (final) by moving bits 4
+and 5 between the cells of their pairs.
+
+Logic
+^^^^^
+
+Two link-side flops carry the fix. ``coef_pend`` marks a coefficient word
+that is waiting or in transfer, and it has no reset, so that the mark
+survives a link reset. ``sticky[7]`` is the register bit, reset by the link
+reset like the other sticky bits::
+
+  coef_pend' = coef_write | coef_pend & (state' != IDLE | coef_waiting | !status_seen & !resend
+                                         | sticky[7] & !(write_sticky & cmd_data[7]) | !lnk_rst_n)
+  sticky'[7] = coef_pend & status_take & !fresh & !status_seen | sticky[7] & !(write_sticky & cmd_data[7])
+  read_data[7] = (cmd_addr == STICKY) ? sticky[7] : read_data_old[7]
+
+``state'`` is the bridge's next state (``IDLE`` is 0), taken at the D pins of
+``cfg_state``, so that the mark drops in the cycle in which the acknowledge
+is taken and no false mark follows it. ``resend`` is the first status after
+a local reset (``status_take & fresh``). The mark holds:
+
+* through the reset, because the reset itself holds it (``!lnk_rst_n``) and
+  the reset reaches the mark's gates before it clears the registers that
+  the other terms read (below);
+* from the end of the reset until the first status after it
+  (``status_seen`` is 0). If that status is the first since a local reset,
+  the mark drops, because every phase must then be written again; this also
+  drops a mark that power-up left at random. Otherwise the status sets
+  ``COEF_LOST``;
+* while ``COEF_LOST`` stays set, so that a second link reset before you
+  clear the bit sets it again. The term drops in the cycle of the clearing
+  write, so a link reset after it sets nothing.
+
+The multiplexer on read data bit 7 needs no other term, because the old read
+logic gives 0 on that bit at the ``STICKY`` address.
+
+Three maps were laid out. The first put ``state' != IDLE`` through a NOR2 at
+the state logic and three more gates on the west side, about 550 um away. At
+the slow corner the path from ``coef_waiting`` through the state logic to
+``coef_pend`` missed setup by 0.025 ns on the base, because the state's next
+value already arrives 7.2 ns after the edge and the spare flop hung on a
+clock gate's early leaf. The second let the next state enter the last two
+gates, an OAI21 and the NAND2 at the flop, and met timing, but the review
+found that an asynchronous reset could drop the mark (DR-49) and that a mark
+left at random at power-up could outlive the first status (DR-50). The third
+map, below, adds the reset and first-status terms, takes each spare flop's
+clock from a leaf of flops only, and moves gates to free spares while the new
+wire gets shorter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates
+     - Cells
+     - Function
+   * - ``first_wait``, ``pend_idle``
+     - NOR2, NOR2
+     - ``!coef_waiting & !(!status_seen & !resend)``
+   * - ``lost_held_n``, ``pend_kept``
+     - NAND2, NAND2
+     - hold terms but the state and the reset
+   * - ``pend_rest_n``
+     - AOI21
+     - ``!(coef_write | coef_pend & pend_kept)``
+   * - ``state_1_n``, ``state_1_held``
+     - INV, NAND2
+     - ``state'[1] | !lnk_rst_n``
+   * - ``pend_busy_n``, ``pend_next``
+     - OAI21, NAND2
+     - ``coef_pend'``
+   * - ``take_n``, ``take_kept``
+     - INV, NOR2
+     - ``status_take & !fresh``
+   * - ``lost_set_n``, ``lost_set``
+     - NAND2, NOR2
+     - ``coef_pend & status_take & !fresh & !status_seen``
+   * - ``lost_keep_n``, ``lost_next_n``, ``lost_next``
+     - NAND2, AOI21, INV
+     - ``sticky'[7]``
+   * - ``read_7``
+     - MUX2
+     - ``read_data[7]``
+   * - ``pend``, ``lost``
+     - spare flops of ``lnk_clk``
+     - ``coef_pend``, ``sticky[7]``
+
+The base takes these 17 gates and two flops. The final revision adds an
+inverter, because its synthesis left only the complement of the ``STICKY``
+write strobe.
+
+Map
+^^^
+
+``eco/eco4/fix_map.py`` finds every net that the fix reads by its function
+over the registers that the RTL names (the state's D pins, the clock gate's
+enable, the strobes of the status transfer and of the ``STICKY`` write, the
+address decode, read data bit 7 as the one net that feeds bit 7 of all four
+return FIFO entries), takes the copy nearest the gate with room under the
+fanout limit of eight, and puts each gate on the free spare of its kind
+nearest the mean of its pins, sweeping until no gate moves. It then moves
+gates to free spares, or swaps two of one kind, while the new wire gets
+shorter. Each flop takes the nearest ``lnk_clk`` leaf that drives flops
+alone and has room. The islands below are those of the ECO's layouts (runs:
+ECO 4).
+
+.. list-table:: Base revision, 19 spare cells in 8 islands
+   :header-rows: 1
+
+   * - Island
+     - Cells taken
+     - Logic joined
+   * - 11
+     - MUX2 ``read_7``
+     - read data bit 7 ahead of the return FIFO
+   * - 14
+     - NAND2 ``lost_set_n``
+     - 
+   * - 15
+     - flop ``pend``, AOI21 ``pend_rest_n``, INV ``take_n``, NAND2 ``pend_next``, NOR2 ``take_kept``
+     - coefficient write strobe, status transfer strobe
+   * - 19
+     - NAND2 ``pend_kept``, NOR2 ``pend_idle``
+     - ``coef_waiting``
+   * - 21
+     - NAND2 ``lost_held_n``, NOR2 ``lost_set``
+     - ``status_seen``
+   * - 22
+     - NAND2 ``lost_keep_n``, NOR2 ``first_wait``
+     - ``STICKY`` write strobe, ``cmd_data[7]``, first status after a local reset
+   * - 24
+     - flop ``lost``, AOI21 ``lost_next_n``, INV ``lost_next``, NAND2 ``state_1_held``, OAI21 ``pend_busy_n``
+     - ``cfg_state`` next value, link reset tree
+   * - 39
+     - INV ``state_1_n``
+     - ``cfg_state`` next value
+
+.. list-table:: Final revision, 20 spare cells in 8 islands
+   :header-rows: 1
+
+   * - Island
+     - Cells taken
+     - Logic joined
+   * - 5
+     - INV ``write_sticky_inverted``, NAND2 ``lost_keep_n``
+     - ``STICKY`` write strobe, ``cmd_data[7]``
+   * - 7
+     - flop ``lost``, AOI21 ``lost_next_n``, INV ``lost_next``
+     - 
+   * - 12
+     - flop ``pend``, AOI21 ``pend_rest_n``, MUX2 ``read_7``, NAND2 ``pend_next``, OAI21 ``pend_busy_n``
+     - coefficient write strobe, ``cfg_state`` next value, read data bit 7
+   * - 13
+     - NAND2 ``lost_held_n``, NOR2 ``pend_idle``
+     - ``coef_waiting``
+   * - 16
+     - NAND2 ``lost_set_n``, NOR2 ``lost_set``
+     - ``status_seen``
+   * - 19
+     - INV ``state_1_n``, NAND2 ``pend_kept``, NOR2 ``first_wait``
+     - ``cfg_state`` next value, first status after a local reset
+   * - 20
+     - NAND2 ``state_1_held``
+     - link reset tree
+   * - 23
+     - INV ``take_n``, NOR2 ``take_kept``
+     - status transfer strobe
+
+The new wires add 5.6 mm (base) and 4.7 mm (final) in all, each net
+estimated by its pins' bounding box. The longest are ``sticky[7]`` to its
+four loads (684 um base), ``state'[0]`` to the OAI21 (471 um base), the
+multiplexer's output to the return FIFO (495 um final) and the link reset tap
+(327 um base, 285 um final). All of them lie on paths with more than a
+nanosecond of slack.
+
+Slack
+^^^^^
+
+Before the layout, each path through the new logic was estimated from the
+reach figures above at 2 ns or more of setup slack at the slow corner,
+since each gate joins logic that settles early in the cycle, except the path
+through the state's next value, which arrives 7.2 ns after the edge on the
+base and leaves about 0.8 ns for two gates and their wires. The routed
+layouts give (worst path through any gate of the class, the crossing from
+``fresh`` against its 8 ns limit):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path through the new logic
+     - Setup, slow, base / final
+     - Hold, fast, base / final
+   * - ``cfg_state`` next value to ``coef_pend``
+     - +1.103 / +3.608 ns
+     - +0.415 / +0.369 ns
+   * - status transfer strobe to ``coef_pend``
+     - +3.605 / +2.306 ns
+     - +0.446 / +0.475 ns
+   * - status transfer strobe to ``sticky[7]``
+     - +2.975 / +2.574 ns
+     - +0.340 / +0.357 ns
+   * - ``STICKY`` write and ``cmd_data[7]`` to both flops
+     - +2.633 / +3.108 ns
+     - +0.540 / +0.779 ns
+   * - ``sticky[7]`` and the address to the return FIFO
+     - +1.778 / +2.133 ns
+     - +0.593 / +0.576 ns
+   * - ``fresh`` (local side) to both flops, 8 ns limit
+     - +4.256 / +4.221 ns
+     -
+   * - link reset to ``sticky[7]``, recovery / removal
+     - +5.046 / +4.665 ns
+     - +0.838 / +0.975 ns
+
+The worst setup path of each revision is the one of ECO 3 (+0.482 ns base,
++0.687 ns final), and the worst hold path too.
+
+The reset is asserted asynchronously, so the mark's D input must not dip
+while the reset clears the registers that it reads. The reset term enters
+two gates before the flop (``state_1_held``, then ``pend_busy_n``), from the
+net of the link reset tree nearest the flops that lies on the reset path of
+every register that the mark reads, so it holds D before any of them can
+change it. With OpenSTA's clear arcs enabled, from the reset synchronizer's
+output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset fall reaches
+     - Slow, base / final
+     - Fast, base / final
+   * - ``pend_busy_n`` low through the reset term, latest
+     - 1.210 / 1.313 ns
+     - 0.460 / 0.506 ns
+   * - ``state'[1]`` through the state flops, earliest
+     - 4.254 / 2.236 ns
+     - 1.617 / 0.874 ns
+   * - ``state'[0]`` through the state flops, earliest
+     - 4.151 / 1.937 ns
+     - 1.580 / 0.755 ns
+   * - the other hold terms, earliest
+     - 2.234 / 2.996 ns
+     - 0.842 / 1.128 ns
+
+The reset term wins by 1.0 ns (base) and 0.6 ns (final) at the slow corner
+and by 0.38 ns and 0.25 ns at the fast corner. A ``COEF_HI`` executed in the
+cycle in which the reset begins may or may not leave its word and its mark,
+as any register write then.
+
+Clocks, resets and scan
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Each spare flop's clock pin is moved from its tie to the nearest
+``lnk_clk`` leaf that drives flops alone and has room, which then drives one
+sink more. Leaves that drive a clock gate are left alone: an earlier map
+hung a flop on the leaf of the waiting word's clock gate, which delayed that
+gate's clock and cut the hold slack of the paths into the waiting word to
++0.065 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flop
+     - Base leaf, sinks after
+     - Final leaf, sinks after
+   * - ``pend``
+     - ``clknet_leaf_100_lnk_clk``, 8
+     - ``clknet_leaf_219_lnk_clk``, 6
+   * - ``lost``
+     - ``clknet_leaf_150_lnk_clk``, 8
+     - ``clknet_leaf_99_lnk_clk``, 5
+
+The skew of ``lnk_clk`` is expected to stay near that of ECO 3, since each
+flop joins a leaf that already clocks flops; the sign-off command's clock
+check and the project's clock report give the figures (runs: ECO 4).
+``pend`` keeps ``RESET_B`` on its tie-high cell, since the mark must survive
+the link reset. ``lost`` takes ``RESET_B`` from the nearest net of the link
+reset tree that serves the sticky bits and has room for one load. Both flops
+keep ``SCE`` and ``SCD`` tied low and stay off the scan chains, so the chains
+and the scan shift are those of ECO 1. Scan then tests neither flop nor the
+17 (base) or 18 (final) gates, whose faults are seen only by function, and
+the return FIFO's bit 7 now captures ``sticky[7]``, which is not on a chain,
+whenever the scanned address decodes ``STICKY``: test patterns must be made
+again for each ECO 4 netlist with both flops unknown (DR-38).
+
+Antennas and inventory
+^^^^^^^^^^^^^^^^^^^^^^
+
+The ECO routes only the nets that it changed and then runs the antenna
+check. A violation stops the stage, since a diode is a base-layer cell; the
+fix would then be a jump to a higher layer near the gate, routed in the ECO
+script. Neither revision had a violation.
+
+After ECO 4 the base has 539 spare cells (99 islands) and the final 544
+(101 islands). Every island keeps a flop of each clock that it serves but
+islands 15 and 24 (base) and 7 and 12 (final), which have given their
+``lnk_clk`` flop, and 29 of the larger islands in either revision keep their
+AOI21, OAI21 and MUX2.
+
 Long-reach derivative
 ---------------------
 

@@ -40,7 +40,8 @@ HANDOFF_FUNC_SDC =
 # Release whose layout and abstract a revision keeps
 HANDOFF_RELEASE = 1.0
 
-HANDOFF_TARGETS = handoff final-handoff eco1-handoff eco1-final-handoff eco3-handoff eco3-final-handoff
+HANDOFF_TARGETS = handoff final-handoff eco1-handoff eco1-final-handoff eco3-handoff eco3-final-handoff \
+	eco4-handoff eco4-final-handoff
 .PHONY: $(HANDOFF_TARGETS)
 
 # Revision, views and routed layout of each target
@@ -64,6 +65,12 @@ eco3-handoff: LAYOUT = $(ECO3_FLOW)
 eco3-final-handoff: REVISION = final
 eco3-final-handoff: VIEW_NAME = final_eco3
 eco3-final-handoff: LAYOUT = $(ECO3_FINAL_FLOW)
+eco4-handoff: REVISION = base
+eco4-handoff: VIEW_NAME = eco4
+eco4-handoff: LAYOUT = $(ECO4_FLOW)
+eco4-final-handoff: REVISION = final
+eco4-final-handoff: VIEW_NAME = final_eco4
+eco4-final-handoff: LAYOUT = $(ECO4_FINAL_FLOW)
 
 # Environment of every step of the targets $(1)
 define handoff_environment

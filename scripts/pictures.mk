@@ -62,3 +62,18 @@ eco2-final-picture: export SPARES = $(ECO2_FINAL_RESULTS)/eco_spares.tsv
 eco2-final-picture:
 	@mkdir -p $(PICTURES_DIR) $(PICTURES_SCRATCH)
 	$(call draw_picture,eco/eco2/image.tcl,$(ECO2_FINAL_FLOW),$(DESIGN_NAME) final revision after ECO 2,$(DESIGN_NAME)_final_eco2_routed)
+
+.PHONY: eco4-pictures eco4-picture eco4-final-picture
+
+# Routed layout of each ECO 4 revision with the spare cells taken marked
+eco4-pictures: eco4-picture eco4-final-picture
+
+eco4-picture: export FIX_MAP = $(ECO4_FLOW)/fix_map.tsv
+eco4-picture:
+	@mkdir -p $(PICTURES_DIR) $(PICTURES_SCRATCH)
+	$(call draw_picture,eco/eco4/image.tcl,$(ECO4_FLOW),$(DESIGN_NAME) base after ECO 4,$(DESIGN_NAME)_eco4_routed)
+
+eco4-final-picture: export FIX_MAP = $(ECO4_FINAL_FLOW)/fix_map.tsv
+eco4-final-picture:
+	@mkdir -p $(PICTURES_DIR) $(PICTURES_SCRATCH)
+	$(call draw_picture,eco/eco4/image.tcl,$(ECO4_FINAL_FLOW),$(DESIGN_NAME) final revision after ECO 4,$(DESIGN_NAME)_final_eco4_routed)

@@ -48,3 +48,22 @@ $(eval $(call eco4_layout,ECO4,$(ECO4_BUILD),ECO3,$(ECO4_NETLIST)))
 $(eval $(call eco4_layout,ECO4_FINAL,$(ECO4_FINAL_BUILD),ECO3_FINAL,$(ECO4_FINAL_NETLIST)))
 $(eval $(call eco_reports,ECO4,ECO3,eco4))
 $(eval $(call eco_reports,ECO4_FINAL,ECO3_FINAL,eco4-final))
+
+# The reset term of the mark against every other change of its D input, at
+# both corners, from the routed timing's parasitics
+# $(1): variable prefix, $(2): make target prefix
+define eco4_reset_race
+.PHONY: $(2)-reset-race
+$(2)-reset-race: $$($(1)_FLOW)/routed_timing/fast.rpt eco/eco4/reset_race.tcl
+	@for corner in slow fast; do \
+	  gate() { awk -F '\t' -v name=$$$$1 '$$$$1 == name { print $$$$4 }' $$($(1)_FLOW)/fix_map.tsv; }; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SDC=$(SDC_FILE) CORNER=$$$$corner \
+	  DEF=$$($(1)_FLOW)/6_final.def SPEF=$$($(1)_FLOW)/routed_timing/$$$$corner.spef \
+	  HOLD="$$$$(gate state_1_held)/B,$$$$(gate pend_busy_n)/Y" \
+	  RIVALS="state_1 $$$$(gate state_1_n)/Y state_0 $$$$(gate pend_busy_n)/A1 hold_terms $$$$(gate pend_next)/A" \
+	  $(PNR_RUN) eco/eco4/reset_race.tcl | grep '^reset race\|^FIGURE' || exit 1; \
+	done
+endef
+
+$(eval $(call eco4_reset_race,ECO4,eco4))
+$(eval $(call eco4_reset_race,ECO4_FINAL,eco4-final))

@@ -15,7 +15,7 @@
    output logic        lnk_local_reset_seen,
    output logic        lnk_reload,
 +  output logic        lnk_coef_lost,
-+  input  logic        lnk_coef_lost_next,
++  input  logic        lnk_coef_lost_held,
  
    // local side, to loc_core
    output logic        cfg_valid,
@@ -53,7 +53,7 @@
        cfg_req <= (cfg_state == HOLD) || (cfg_state == REQUEST && !cfg_ack_lnk);
  
        if (lnk_coef_write) begin
-@@ -433,6 +441,23 @@
+@@ -433,6 +441,24 @@
    assign lnk_reload     = reload_take && !reload_confirm;
    assign reload_invalid = reload_confirm && !status_data[15];
  
@@ -62,14 +62,15 @@
 +  // acknowledge of it. The link reset does not reset the mark, which holds through
 +  // the reset until the first status after it, and while COEF_LOST is set. If that
 +  // status is not the first since a local reset, the word may have been lost, and
-+  // COEF_LOST is set. A status that is the first since a local reset sets nothing,
-+  // since every phase must then be written again. The mark is off the scan chains.
++  // COEF_LOST is set; if it is, the mark drops, since every phase must then be
++  // written again. The reset term holds the mark while the reset clears the other
++  // terms, because the reset reaches it ahead of them. The mark is off the scan chains.
 +  logic coef_pend;
 +
 +  always_ff @(posedge lnk_clk) begin
 +    coef_pend <= lnk_coef_write
-+                 || (coef_pend && (cfg_state_next != IDLE || coef_waiting || !status_seen
-+                                   || lnk_coef_lost_next));
++                 || (coef_pend && (cfg_state_next != IDLE || coef_waiting || (!status_seen && !resend)
++                                   || lnk_coef_lost_held || !lnk_rst_n));
 +  end
 +
 +  assign lnk_coef_lost = coef_pend && status_take && !status_seen && !fresh;
@@ -84,7 +85,7 @@
    logic        link_local_reset_seen;
    logic        link_reload;
 +  logic        link_coef_lost;
-+  logic        link_coef_lost_next;
++  logic        link_coef_lost_held;
    logic [55:0] link_reload_regs;
    logic [7:0][7:0] link_reload_gain;
  
@@ -93,7 +94,7 @@
      .underflow_seen   (link_underflow_seen),
      .local_reset_seen (link_local_reset_seen),
 +    .coef_lost        (link_coef_lost),
-+    .coef_lost_next   (link_coef_lost_next),
++    .coef_lost_held   (link_coef_lost_held),
      .reload           (link_reload),
      .reload_regs      (link_reload_regs),
      .reload_gain      (link_reload_gain)
@@ -102,7 +103,7 @@
      .lnk_local_reset_seen (link_local_reset_seen),
      .lnk_reload           (link_reload),
 +    .lnk_coef_lost        (link_coef_lost),
-+    .lnk_coef_lost_next   (link_coef_lost_next),
++    .lnk_coef_lost_held   (link_coef_lost_held),
      .cfg_valid            (cfg_valid),
      .carrier_enable       (carrier_enable),
      .ref_carrier          (ref_carrier),
@@ -113,7 +114,7 @@
    input  logic                  underflow_seen,
    input  logic                  local_reset_seen,
 +  input  logic                  coef_lost,
-+  output logic                  coef_lost_next,
++  output logic                  coef_lost_held,
  
    // local registers taken back after a link reset, from cfg_bridge
    input  logic                  reload,
@@ -123,8 +124,8 @@
    // sticky bits, an event beats a clear
 -  logic [6:0] sticky;
 -  logic [6:0] sticky_event;
-+  // COEF_LOST (bit 7, ECO 4) is set by the bridge's event and its next value goes
-+  // back to the bridge, which holds the lost word's mark while the bit is set.
++  // COEF_LOST (bit 7, ECO 4) is set by the bridge's event, and the bridge holds
++  // the lost word's mark while the bit stays set.
 +  logic [7:0] sticky;
 +  logic [7:0] sticky_event;
 +  logic [7:0] sticky_next;
@@ -134,7 +135,7 @@
                           local_reset_seen, map_conflict, lof_seen};
 +  assign sticky_next  = write_sticky ? ((sticky & ~cmd_data[7:0]) | sticky_event)
 +                                     : (sticky | sticky_event);
-+  assign coef_lost_next = sticky_next[7];
++  assign coef_lost_held = sticky[7] && !(write_sticky && cmd_data[7]);
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin

@@ -10,11 +10,15 @@ import sys
 # Signals in lower case are found in the start database by function;
 # the others are the fix's own nets.
 GATES = [
-    ("pend_held_n", "nand2", {"A": "waiting_n", "B": "status_seen"}, "eco4_pend_held_n"),
-    ("pend_held", "inv", {"A": "eco4_pend_held_n"}, "eco4_pend_held"),
-    ("pend_kept", "nand2", {"A": "eco4_pend_held", "B": "eco4_lost_next_n"}, "eco4_pend_kept"),
+    ("first_wait", "nor2", {"A": "status_seen", "B": "status_resend"}, "eco4_first_wait"),
+    ("pend_idle", "nor2", {"A": "coef_waiting", "B": "eco4_first_wait"}, "eco4_pend_idle"),
+    ("lost_held_n", "nand2", {"A": "eco4_lost", "B": "eco4_lost_keep_n"}, "eco4_lost_held_n"),
+    ("pend_kept", "nand2", {"A": "eco4_pend_idle", "B": "eco4_lost_held_n"}, "eco4_pend_kept"),
     ("pend_rest_n", "aoi21", {"A1": "eco4_pend", "A2": "eco4_pend_kept", "B1": "coef_write"}, "eco4_pend_rest_n"),
-    ("pend_busy_n", "oai21", {"A1": "state_next_1", "A2": "state_next_0", "B1": "eco4_pend"}, "eco4_pend_busy_n"),
+    ("state_1_n", "inv", {"A": "state_next_1"}, "eco4_state_1_n"),
+    ("state_1_held", "nand2", {"A": "eco4_state_1_n", "B": "lnk_reset_tap"}, "eco4_state_1_held"),
+    ("pend_busy_n", "oai21", {"A1": "state_next_0", "A2": "eco4_state_1_held", "B1": "eco4_pend"},
+     "eco4_pend_busy_n"),
     ("pend_next", "nand2", {"A": "eco4_pend_rest_n", "B": "eco4_pend_busy_n"}, "eco4_pend_next"),
     ("take_n", "inv", {"A": "status_take"}, "eco4_take_n"),
     ("take_kept", "nor2", {"A": "eco4_take_n", "B": "status_resend"}, "eco4_take_kept"),
@@ -250,7 +254,7 @@ def main():
     }
     searches = {
         "status_seen": ([q("u_cfg.status_seen")], lambda b: b[0], 2),
-        "waiting_n": ([waiting], lambda b: not b[0], 3),
+        "coef_waiting": ([waiting], lambda b: b[0], 2),
         "status_take": ([request, acknowledge], lambda b: b[0] and not b[1], 4),
         "status_resend": ([request, acknowledge, fresh], lambda b: b[0] and not b[1] and b[2], 4),
         "write_sticky": ([command] + address, lambda b: b[0] and is_sticky(b[1:]), 6),
@@ -294,6 +298,32 @@ def main():
     if len(common) != 1:
         sys.exit(f"fix map: read data bit 7 is {common}, not one net")
     signals["read_data_7"] = common
+
+    # Reset tap of the mark: the net nearest the flops that lies on the reset
+    # path of every register that the mark reads, with their pins' polarity,
+    # so that the reset reaches the mark's gates before it can change them
+    def reset_path(inst):
+        path = []
+        net = netlist.pins[inst].get("RESET_B")
+        inverted = False
+        while net is not None and net in netlist.driver:
+            path.append((net, inverted))
+            driver, pin = netlist.driver[net]
+            master = netlist.master(driver)
+            if not re.match(r"sg13g2_(buf|inv)_", master):
+                break
+            inverted ^= master.startswith("sg13g2_inv_")
+            net = netlist.pins[driver].get("A")
+        return path
+
+    readers = ["u_cfg.cfg_state[0]", "u_cfg.cfg_state[1]", "u_cfg.coef_waiting", "u_cfg.status_seen",
+               "u_cfg.status_ack", "u_cfg.u_status_req_sync.q"]
+    paths = [reset_path(netlist.flop(name)) for name in readers]
+    common = [step for step in paths[0] if all(step in path for path in paths[1:]) and not step[1]]
+    taps = [net for net, inverted in common if len(netlist.loads(net)) < FANOUT_LIMIT]
+    if not taps:
+        sys.exit("fix map: no common net of the link reset tree with room")
+    signals["lnk_reset_tap"] = taps[:1]
 
     # Reset nets of the link side's registers
     resets = set()
@@ -392,12 +422,63 @@ def main():
             break
     print(f"fix map: gates placed after {sweep + 1} sweeps")
 
+    # Then move gates to free spares, or swap two gates of one kind, while the
+    # new wire, each net by its pins' bounding box, gets shorter
+    read_loads = [netlist.cells[inst][1:] for inst, pin in netlist.loads(signals["read_data_7"][0])]
+
+    def wire(where):
+        total = 0.0
+        for signal in own:
+            points = [where[producer[signal]]] + [where[user] for user in users[signal]]
+            if signal == "eco4_read_7":
+                points += read_loads
+            total += max(p[0] for p in points) - min(p[0] for p in points) + \
+                max(p[1] for p in points) - min(p[1] for p in points)
+        for name, role, inputs, output in units:
+            for signal in inputs.values():
+                if signal not in own:
+                    total += min(distance(netlist.position(net), where[name]) for net in signals[signal])
+        return total
+
+    where = dict(places)
+    cost = wire(where)
+    for sweep in range(30):
+        best = None
+        taken = set(choice.values())
+        for name, role, inputs, output in units:
+            options = [("move", key) for key in free if key[1] == role and key not in taken]
+            options += [("swap", other[0]) for other in units if other[1] == role and other[0] > name]
+            for kind, target in options:
+                trial = dict(where)
+                if kind == "move":
+                    trial[name] = netlist.cells[free[target]][1:]
+                else:
+                    trial[name], trial[target] = where[target], where[name]
+                trial_cost = wire(trial)
+                if trial_cost < cost - 0.5 and (best is None or trial_cost < best[0]):
+                    best = (trial_cost, name, kind, target)
+        if best is None:
+            break
+        cost, name, kind, target = best
+        if kind == "move":
+            choice[name] = target
+            where[name] = netlist.cells[free[target]][1:]
+        else:
+            choice[name], choice[target] = choice[target], choice[name]
+            where[name], where[target] = where[target], where[name]
+    places.update(where)
+    print(f"fix map: {sweep} moves and swaps shorten the new wire to {cost:.0f} um")
+
     # Take the copy of each found signal nearest its user, under the fanout limit
+    added = collections.Counter()
+
     def nearest(signal, point):
-        options = [net for net in signals[signal] if len(netlist.loads(net)) < FANOUT_LIMIT]
+        options = [net for net in signals[signal] if len(netlist.loads(net)) + added[net] < FANOUT_LIMIT]
         if not options:
             sys.exit(f"fix map: every net of {signal} is at the fanout limit")
-        return min(options, key=lambda net: distance(netlist.position(net), point))
+        net = min(options, key=lambda net: distance(netlist.position(net), point))
+        added[net] += 1
+        return net
 
     changes = open(args.changes, "w")
     report.write("\ngate\trole\tisland\tcell\tx_um\ty_um\tinputs\toutput\n")
@@ -417,13 +498,15 @@ def main():
         changes.write(f"connect\t{inst}\t{out_pin}\t{output}\n")
         net_pins[output].insert(0, place)
 
-    # Clock and reset of each spare flop from the nearest leaf and reset net with room
+    # Clock and reset of each spare flop from the nearest leaf of flops and
+    # reset net with room, so that no clock gate's leaf takes more load
     report.write("\nflop\tpin\tnet\tloads_before\tx_um\ty_um\tdistance_um\n")
     leaves = [net for net in netlist.nets if re.fullmatch(r"clknet_leaf_\d+_lnk_clk", net)]
     for name, clock, data, reset, output in FLOPS:
         inst = free[choice[name]]
         place = places[name]
-        room = [net for net in leaves if len(netlist.loads(net)) < FANOUT_LIMIT]
+        room = [net for net in leaves if len(netlist.loads(net)) < FANOUT_LIMIT
+                and all(netlist.master(inst).startswith("sg13g2_sdf") for inst, pin in netlist.loads(net))]
         leaf = min(room, key=lambda net: distance(netlist.position(net), place))
         changes.write(f"connect\t{inst}\tCLK\t{leaf}\n")
         leaf_place = netlist.position(leaf)

@@ -18,6 +18,8 @@ SOURCES_eco2 = $(ROOT)/build/eco2/src
 SOURCES_eco2_final = $(ROOT)/build/eco2_final/src
 SOURCES_eco3 = $(ROOT)/build/eco3/src
 SOURCES_eco3_final = $(ROOT)/build/eco3_final/src
+SOURCES_eco4 = $(ROOT)/build/eco4/src
+SOURCES_eco4_final = $(ROOT)/build/eco4_final/src
 
 REVISIONS = eco1 eco1_final
 TESTS = local_late relock_local
