@@ -69,7 +69,8 @@
       "+test=registers",
       "+test=map_swap",
       "+test=strobe",
-      "+test=offset"
+      "+test=offset",
+      "+test=coef_lost"
     ]
   },
   "spec": "doc/plan.rst",

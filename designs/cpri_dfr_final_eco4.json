@@ -64,7 +64,7 @@
       "+test=link_fast",
       "+test=link_slow",
       "+test=loss_of_frame",
-      "+test=link_reset",
+      "+test=link_reset +coef_lost",
       "+test=local_reset",
       "+test=ref_disable",
       "+test=registers",

@@ -404,7 +404,8 @@ Coefficients
    * - 0x1000 + 2p
      - ``COEF_LO``
      - WO
-     - bits [31:0] of phase p's word, held until the matching ``COEF_HI``
+     - bits [31:0] of phase p's word, held until the next ``COEF_HI``, which
+       takes them whatever its phase
    * - 0x1001 + 2p
      - ``COEF_HI``
      - WO
@@ -568,8 +569,9 @@ A coefficient word is *outstanding* from the link cycle in which its
 acknowledge of it, which the local side gives once the word is in both
 lanes' memories. The control unit holds at most two outstanding words, one
 in transfer and one waiting behind it, so the words at stake are those of
-the last two ``COEF_HI`` writes. With the bridge idle a word is outstanding
-for about 20 link cycles.
+the last two ``COEF_HI`` writes; a word waits behind another only while a
+transfer is under way, for example while the local side is held in reset.
+With the bridge idle a word is outstanding for 11 link cycles.
 
 A link reset that begins while a word is outstanding may lose it. The word
 is lost if the local side had not taken the transfer's request when the
@@ -593,14 +595,17 @@ the block shows such a reset in ``STICKY`` bit 7, ``COEF_LOST``:
 ``COEF_LOST`` not set
   After a link reset alone with no word outstanding and ``COEF_LOST``
   clear, and after a local reset alone, in which an outstanding word is sent
-  again when the local reset ends (as in release 1.1). After both resets, or
-  a local reset that begins after the link reset but before the local side
-  sends its first status after it, the first status is the first since the
-  local reset, so it sets nothing and the control unit drops its mark of the
-  word: every phase must then be written again, and ``LOCAL_STATUS`` bit 18
-  reads 0 until they are. A local reset that begins within a few link cycles
-  of that status can fall either way. After power-up ``STICKY`` reads 0.
-  A local reset after the bit is set leaves it set.
+  again when the local reset ends (as in release 1.1). Whenever the first
+  status after the link reset is the first since a local reset, it sets
+  nothing and the control unit drops its mark of the word, because every
+  phase must then be written again and ``LOCAL_STATUS`` bit 18 reads 0 until
+  they are. This is so after both resets together, after a local reset that
+  begins after the link reset but before the local side sends its first
+  status after it, and after a link reset that begins after a local reset
+  but before the control unit has taken the first status after that local
+  reset. A local reset that begins within a few link cycles of such a status
+  can fall either way. After power-up ``STICKY`` reads 0. A local reset
+  after the bit is set leaves it set.
 
 Clearing
   Write 1 to bit 7 of ``STICKY``. An event in the same cycle wins, as for
