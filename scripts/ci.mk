@@ -9,7 +9,7 @@ PLACED_DEF = $(FLOW_BUILD)/3_place.def
 # Open tools that CI calls beside those of the tool include
 CI_OPEN_TOOLS = signoff openroad yosys verilator python3 make awk sha256sum realpath
 
-.PHONY: ci check-tools ci-flow ci-equivalence ci-eco1-bench ci-eco23-bench ci-lr-bench
+.PHONY: ci check-tools ci-flow ci-equivalence ci-eco1-bench ci-eco23-bench ci-lr-bench ci-eco4-bench
 
 # Run every step, then fail if any step failed
 ci:
@@ -25,6 +25,7 @@ ci:
 	-@$(CI_STEP) eco1_bench $(MAKE) --no-print-directory ci-eco1-bench
 	-@$(CI_STEP) eco23_bench $(MAKE) --no-print-directory ci-eco23-bench
 	-@$(CI_STEP) lr_bench $(MAKE) --no-print-directory ci-lr-bench
+	-@$(CI_STEP) eco4_bench $(MAKE) --no-print-directory ci-eco4-bench
 	@echo "==== summary"
 	@awk -F '\t' '{ printf "%-12s %-5s %5d s\n", $$1, $$2, $$3; total += $$3 } $$2 != "PASS" { failed++ } \
 	  END { printf "%-12s %-5s %5d s\n", "total", "", total; exit failed > 0 }' $(CI_DIR)/steps.tsv
@@ -81,3 +82,12 @@ ci-lr-bench: lr-rtl lr-final-rtl
 	signoff run signoff/$(DESIGN_NAME)_final_lr.toml --only design,bench --out $(CI_DIR)/final_lr_bench
 	$(MAKE) --no-print-directory -C tests/lr_assertions BUILD=$(CI_DIR)/lr_assertions
 	$(MAKE) --no-print-directory -C tests/lr_offset_rule BUILD=$(CI_DIR)/lr_offset_rule
+
+# Run the bench of both ECO 4 revisions on their patched RTL, the ECO 1 reset
+# runs on them, and the link reset swept over a coefficient transfer with
+# every third offset
+ci-eco4-bench: eco4-rtl eco4-final-rtl
+	signoff run signoff/$(DESIGN_NAME)_eco4.toml --only design,bench --out $(CI_DIR)/eco4_bench
+	signoff run signoff/$(DESIGN_NAME)_final_eco4.toml --only design,bench --out $(CI_DIR)/final_eco4_bench
+	$(MAKE) --no-print-directory -C tests/eco1_resets BUILD=$(CI_DIR)/eco4_resets REVISIONS="eco4 eco4_final"
+	$(MAKE) --no-print-directory -C tests/eco4_coef_lost SHORT=1 BUILD=$(CI_DIR)/eco4_coef_lost

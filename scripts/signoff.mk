@@ -9,7 +9,7 @@ OWN_ENV = env FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT)
 
 .PHONY: signoff
 
-# Sign-off and the project's checks of one level of ECO 2 or ECO 3: $(1) the
+# Sign-off and the project's checks of one level of ECO 2, 3 or 4: $(1) the
 # level, $(2) its variable prefix, $(3) the revision of release 1.0 that it
 # keeps the pins and outline of
 define eco_level_steps
@@ -28,7 +28,7 @@ endef
 # Build both revisions and their ECOs to GDS, then judge them one at a time
 # Every step runs and reports, and the target fails at the end if any failed.
 signoff: final final-layout eco1-layout eco1-final-layout eco2-layout eco2-final-layout eco3-layout eco3-final-layout \
-	lr-layout lr-final-layout
+	eco4-layout eco4-final-layout lr-layout lr-final-layout
 	@mkdir -p $(SIGNOFF_DIR)/steps
 	@rm -f $(SIGNOFF_DIR)/steps/steps.tsv
 	-@$(SIGNOFF_STEP) base signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_DIR)/$(DESIGN_NAME)
@@ -83,6 +83,16 @@ signoff: final final-layout eco1-layout eco1-final-layout eco2-layout eco2-final
 	$(call eco_level_steps,final_eco3,ECO3_FINAL,final)
 	-@$(SIGNOFF_STEP) eco23_resets $(MAKE) --no-print-directory -C tests/eco1_resets BUILD=$(SIGNOFF_DIR)/eco23_resets \
 	  REVISIONS="eco2 eco2_final eco3 eco3_final"
+	$(call eco_level_steps,eco4,ECO4,base)
+	$(call eco_level_steps,final_eco4,ECO4_FINAL,final)
+	-@$(SIGNOFF_STEP) eco4_resets $(MAKE) --no-print-directory -C tests/eco1_resets BUILD=$(SIGNOFF_DIR)/eco4_resets \
+	  REVISIONS="eco4 eco4_final"
+	-@$(SIGNOFF_STEP) coef_lost $(MAKE) --no-print-directory -C tests/eco4_coef_lost BUILD=$(SIGNOFF_DIR)/coef_lost
+	-@$(SIGNOFF_STEP) coef_lost_eco3 $(MAKE) --no-print-directory -C tests/eco4_coef_lost eco3-expect-fail \
+	  BUILD=$(SIGNOFF_DIR)/coef_lost_eco3
+	-@$(SIGNOFF_STEP) coef_lost_gates $(MAKE) --no-print-directory -C tests/eco4_coef_lost netlist \
+	  BUILD=$(SIGNOFF_DIR)/coef_lost_gates NETLIST_eco4=$(ECO4_RESULTS)/6_final.v NETLIST_eco4_final=$(ECO4_FINAL_RESULTS)/6_final.v
+	-@$(SIGNOFF_STEP) reset_race $(MAKE) --no-print-directory eco4-reset-race eco4-final-reset-race
 	-@$(SIGNOFF_STEP) derivative $(MAKE) --no-print-directory signoff-lr SIGNOFF_LR_LAYOUTS=
 	@echo "==== sign-off summary"
 	@awk -F '\t' '{ printf "%-16s %-5s %6d s\n", $$1, $$2, $$3 } $$2 != "PASS" { failed++ } \

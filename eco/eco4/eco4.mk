@@ -59,8 +59,8 @@ $(2)-reset-race: $$($(1)_FLOW)/routed_timing/fast.rpt eco/eco4/reset_race.tcl
 	  gate() { awk -F '\t' -v name=$$$$1 '$$$$1 == name { print $$$$4 }' $$($(1)_FLOW)/fix_map.tsv; }; \
 	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SDC=$(SDC_FILE) CORNER=$$$$corner \
 	  DEF=$$($(1)_FLOW)/6_final.def SPEF=$$($(1)_FLOW)/routed_timing/$$$$corner.spef \
-	  HOLD="$$$$(gate state_1_held)/B,$$$$(gate pend_busy_n)/Y" \
-	  RIVALS="state_1 $$$$(gate state_1_n)/Y state_0 $$$$(gate pend_busy_n)/A1 hold_terms $$$$(gate pend_next)/A" \
+	  HOLD="$$$$(gate pend_busy_n)/A2,$$$$(gate pend_busy_n)/Y" \
+	  RIVALS="busy_term $$$$(gate pend_busy_n)/A1 hold_terms $$$$(gate pend_next)/A" \
 	  $(PNR_RUN) eco/eco4/reset_race.tcl | grep '^reset race\|^FIGURE' || exit 1; \
 	done
 endef

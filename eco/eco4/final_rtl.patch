@@ -53,7 +53,7 @@
        cfg_req <= (cfg_state == HOLD) || (cfg_state == REQUEST && !cfg_ack_lnk);
  
        if (lnk_coef_write) begin
-@@ -433,6 +441,24 @@
+@@ -433,6 +441,25 @@
    assign lnk_reload     = reload_take && !reload_confirm;
    assign reload_invalid = reload_confirm && !status_data[15];
  
@@ -63,14 +63,15 @@
 +  // the reset until the first status after it, and while COEF_LOST is set. If that
 +  // status is not the first since a local reset, the word may have been lost, and
 +  // COEF_LOST is set; if it is, the mark drops, since every phase must then be
-+  // written again. The reset term holds the mark while the reset clears the other
++  // written again, even with a transfer under way, which holds the mark only after
++  // that status. The reset term holds the mark while the reset clears the other
 +  // terms, because the reset reaches it ahead of them. The mark is off the scan chains.
 +  logic coef_pend;
 +
 +  always_ff @(posedge lnk_clk) begin
 +    coef_pend <= lnk_coef_write
-+                 || (coef_pend && (cfg_state_next != IDLE || coef_waiting || (!status_seen && !resend)
-+                                   || lnk_coef_lost_held || !lnk_rst_n));
++                 || (coef_pend && ((cfg_state_next != IDLE && status_seen) || coef_waiting
++                                   || (!status_seen && !resend) || lnk_coef_lost_held || !lnk_rst_n));
 +  end
 +
 +  assign lnk_coef_lost = coef_pend && status_take && !status_seen && !fresh;

@@ -15,9 +15,10 @@ GATES = [
     ("lost_held_n", "nand2", {"A": "eco4_lost", "B": "eco4_lost_keep_n"}, "eco4_lost_held_n"),
     ("pend_kept", "nand2", {"A": "eco4_pend_idle", "B": "eco4_lost_held_n"}, "eco4_pend_kept"),
     ("pend_rest_n", "aoi21", {"A1": "eco4_pend", "A2": "eco4_pend_kept", "B1": "coef_write"}, "eco4_pend_rest_n"),
-    ("state_1_n", "inv", {"A": "state_next_1"}, "eco4_state_1_n"),
-    ("state_1_held", "nand2", {"A": "eco4_state_1_n", "B": "lnk_reset_tap"}, "eco4_state_1_held"),
-    ("pend_busy_n", "oai21", {"A1": "state_next_0", "A2": "eco4_state_1_held", "B1": "eco4_pend"},
+    ("idle_next", "nor2", {"A": "state_next_1", "B": "state_next_0"}, "eco4_idle_next"),
+    ("seen_n", "inv", {"A": "status_seen"}, "eco4_seen_n"),
+    ("busy_seen", "nor2", {"A": "eco4_idle_next", "B": "eco4_seen_n"}, "eco4_busy_seen"),
+    ("pend_busy_n", "oai21", {"A1": "eco4_busy_seen", "A2": "lnk_reset", "B1": "eco4_pend"},
      "eco4_pend_busy_n"),
     ("pend_next", "nand2", {"A": "eco4_pend_rest_n", "B": "eco4_pend_busy_n"}, "eco4_pend_next"),
     ("take_n", "inv", {"A": "status_take"}, "eco4_take_n"),
@@ -34,8 +35,14 @@ GATES = [
 # Spare flops: name, clock, D, reset (None keeps RESET_B tied high), output
 FLOPS = [
     ("pend", "lnk_clk", "eco4_pend_next", None, "eco4_pend"),
-    ("lost", "lnk_clk", "eco4_lost_next", "lnk_reset", "eco4_lost"),
+    ("lost", "lnk_clk", "eco4_lost_next", "lnk_reset_n", "eco4_lost"),
 ]
+
+# Nets on the path from the bridge's next state to the mark, which arrives
+# late in the cycle, weigh more when the gates are placed
+CRITICAL = {"state_next_1", "state_next_0", "eco4_idle_next", "eco4_busy_seen", "eco4_pend_busy_n",
+            "eco4_pend_next"}
+CRITICAL_WEIGHT = 4
 
 OUTPUT_PINS = {"inv": "Y", "nand2": "Y", "nor2": "Y", "aoi21": "Y", "oai21": "Y", "xor2": "X", "mux2": "X",
                "buf8": "X"}
@@ -300,8 +307,8 @@ def main():
     signals["read_data_7"] = common
 
     # Reset tap of the mark: the net nearest the flops that lies on the reset
-    # path of every register that the mark reads, with their pins' polarity,
-    # so that the reset reaches the mark's gates before it can change them
+    # path of every register that the mark reads, active high, so that the
+    # reset reaches the mark's gates before it can change them
     def reset_path(inst):
         path = []
         net = netlist.pins[inst].get("RESET_B")
@@ -319,11 +326,11 @@ def main():
     readers = ["u_cfg.cfg_state[0]", "u_cfg.cfg_state[1]", "u_cfg.coef_waiting", "u_cfg.status_seen",
                "u_cfg.status_ack", "u_cfg.u_status_req_sync.q"]
     paths = [reset_path(netlist.flop(name)) for name in readers]
-    common = [step for step in paths[0] if all(step in path for path in paths[1:]) and not step[1]]
+    common = [step for step in paths[0] if all(step in path for path in paths[1:]) and step[1]]
     taps = [net for net, inverted in common if len(netlist.loads(net)) < FANOUT_LIMIT]
     if not taps:
-        sys.exit("fix map: no common net of the link reset tree with room")
-    signals["lnk_reset_tap"] = taps[:1]
+        sys.exit("fix map: no common active-high net of the link reset tree with room")
+    signals["lnk_reset"] = taps[:1]
 
     # Reset nets of the link side's registers
     resets = set()
@@ -331,7 +338,7 @@ def main():
         name = inst.replace("\\", "")
         if name.startswith("u_ctrl.sticky[") and "RESET_B" in netlist.pins[inst]:
             resets.add(netlist.pins[inst]["RESET_B"])
-    signals["lnk_reset"] = sorted(resets)
+    signals["lnk_reset_n"] = sorted(resets)
 
     report = open(args.report, "w")
     report.write("signal\tnet\tdriver\tx_um\ty_um\tloads\n")
@@ -423,7 +430,8 @@ def main():
     print(f"fix map: gates placed after {sweep + 1} sweeps")
 
     # Then move gates to free spares, or swap two gates of one kind, while the
-    # new wire, each net by its pins' bounding box, gets shorter
+    # new wire, each net by its pins' bounding box and the late nets four
+    # times over, gets shorter
     read_loads = [netlist.cells[inst][1:] for inst, pin in netlist.loads(signals["read_data_7"][0])]
 
     def wire(where):
@@ -432,12 +440,14 @@ def main():
             points = [where[producer[signal]]] + [where[user] for user in users[signal]]
             if signal == "eco4_read_7":
                 points += read_loads
-            total += max(p[0] for p in points) - min(p[0] for p in points) + \
-                max(p[1] for p in points) - min(p[1] for p in points)
+            weight = CRITICAL_WEIGHT if signal in CRITICAL else 1
+            total += weight * (max(p[0] for p in points) - min(p[0] for p in points) +
+                               max(p[1] for p in points) - min(p[1] for p in points))
         for name, role, inputs, output in units:
             for signal in inputs.values():
                 if signal not in own:
-                    total += min(distance(netlist.position(net), where[name]) for net in signals[signal])
+                    weight = CRITICAL_WEIGHT if signal in CRITICAL else 1
+                    total += weight * min(distance(netlist.position(net), where[name]) for net in signals[signal])
         return total
 
     where = dict(places)

@@ -50,6 +50,7 @@ package coef_lost_pkg;
     // case state
     bit phases_loaded = 0;
     bit keep_unloaded = 0;
+    bit stale_mark = 0;
     int status_offset = 1000;
     coef_word_t words[$];
     logic [63:0] snapshot[2][PHASES];
@@ -715,6 +716,41 @@ package coef_lost_pkg;
       end_case("local_at_release", "local reset from the link reset's release");
     endtask
 
+    // A mark that power-up leaves set must drop at the first status, which is
+    // the first since the local reset, so a link reset after it sets nothing.
+    // The local side stays in reset past the lock, and two register writes
+    // leave a second transfer under way at that status.
+    task stale_mark_case(int gap);
+      longint release_edge;
+      int locks;
+      int id;
+      begin_case();
+      locks = lock_count;
+      link_reset_from(lnk_edges + 1);
+      vif.loc_rst_n = 0;
+      phases_loaded = 0;
+      stale_mark = 1;
+      link_release(release_edge);
+      relock(release_edge, locks);
+      void'(send_packet(PKT_WRITE, 16'(REG_CARRIER_ENABLE), 32'hFF, 0));
+      id = send_packet(PKT_WRITE, 16'(REG_CARRIER_ENABLE + 1), 32'h0, 0);
+      wait_sent(id);
+      lnk_cycles(20);
+      @(negedge vif.loc_clk);
+      #1;
+      vif.loc_rst_n = 1;
+      lnk_cycles(gap);
+      locks = lock_count;
+      link_reset_from(lnk_edges + 1);
+      link_release(release_edge);
+      relock(release_edge, locks);
+      expect_sticky_value(32'h00, $sformatf("after a link reset %0d cycles after the local release", gap));
+      expect_loaded(0, "after both resets");
+      clear_sticky();
+      end_case("stale_mark", $sformatf("mark set at power-up, link reset %0d cycles after the local release",
+                                       gap));
+    endtask
+
     // Start and finish
 
     task power_up();
@@ -810,6 +846,10 @@ package coef_lost_pkg;
       local_during_relock_case();
       both_resets_case();
       local_at_release_case();
+`ifndef NETLIST
+      for (int gap = 0; gap <= 40; gap += short_run ? 4 : 1)
+        stale_mark_case(gap);
+`endif
       idle_reset_case("idle_reset_last");
       finish_cases();
     endtask

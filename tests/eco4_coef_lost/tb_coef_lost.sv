@@ -80,6 +80,19 @@ module tb_coef_lost;
     end
   end
 
+`ifndef NETLIST
+  // Set the mark for one cycle when a stale-mark case asks, as a random
+  // power-up can
+  always @(negedge lnk_clk) begin
+    if (bench != null && bench.stale_mark) begin
+      force dut.u_cfg.coef_pend = 1'b1;
+      @(negedge lnk_clk);
+      release dut.u_cfg.coef_pend;
+      bench.stale_mark = 0;
+    end
+  end
+`endif
+
   // Copy both coefficient memories after every local edge
   always @(posedge loc_clk)
     loc_rise = $realtime;
