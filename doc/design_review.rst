@@ -265,10 +265,13 @@ the RTL, added three findings on the specification.
        waiting behind it, is lost in a link reset, and the load mask does
        not show it (as in release 1.1).
      - minor
-     - The specification and the notes tell you to write those phases
-       again.
-     - Not tested: the bench cannot place a link reset inside a coefficient
-       transfer from the ports with certainty.
+     - Releases 1.2 and 1.3: the specification and the notes tell you to
+       write those phases again. Release 1.4 (ECO 4) shows such a reset in
+       ``STICKY`` bit 7, ``COEF_LOST``, on spare cells in metal alone.
+     - ``tests/eco4_coef_lost``, which sweeps a link reset over every link
+       cycle of a transfer from the ports and judges the bit against the
+       coefficient memories (it fails on release 1.3), and the bench run
+       ``coef_lost`` (base) and ``link_reset +coef_lost`` (final).
    * - DR-25
      - With the strobe stopped, ``smp_valid`` stays 0 after the re-lock
        until the next strobe (as in release 1.1), which the specification
@@ -528,3 +531,127 @@ section *Long-reach derivative* and the derivative's RTL and bench patches.
      - Left as is.
      - Every bench run in the simulator with the assertions on. It never
        fired.
+
+Review of release 1.4
+---------------------
+
+ECO 4 was read by a reviewer who got only the interface specification's
+sections on the coefficients, the link reset in ECO 1 and the lost
+coefficient word, the re-lock sequence of the integration notes, the plan's
+section *ECO 4* and the RTL patches, and who worked through a link reset in
+each state of the transfer, a local reset during it, both resets, power-up,
+scan shift, false indications in normal runs and the unused spares' tied
+inputs. The last three rows came from writing the coefficient-loss test from
+the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-49
+     - The link reset is asserted asynchronously. The mark's D input was
+       held first by the bridge's state and then, in the reset, by the
+       missing status; the two come from different flops on different
+       paths, so D could dip for up to about 1 ns, and a clock edge in the
+       dip dropped the mark, so a lost word went unshown.
+     - serious
+     - The reset itself holds the mark, entering the OAI21 next to the flop
+       from the active-high root of the link reset tree, which lies on the
+       reset path of every register that the mark reads.
+     - ``make eco4-reset-race`` and ``make eco4-final-reset-race``: the reset
+       term is first by 1.38 / 1.88 ns (slow) and 0.50 / 0.70 ns (fast).
+       The check fails with the reset term taken through a state flop.
+   * - DR-50
+     - A mark that power-up left at random outlived a first status that
+       follows a local reset when a transfer was under way at that status,
+       so a link reset in the next 11 link cycles set ``COEF_LOST`` with no
+       coefficient written.
+     - minor
+     - The mark drops at a first status that follows a local reset, and the
+       bridge's state holds the mark only after the first status.
+     - The ``stale_mark`` cases of ``tests/eco4_coef_lost`` (the mark forced
+       at power-up, the local reset held past the lock with two register
+       writes, a link reset 0 to 40 cycles after the local release). They
+       fail at 16 cycles with the third map's logic.
+   * - DR-51
+     - The specification put the local-reset exception on the status
+       reaching the control unit, not leaving the local side, and said that
+       a loss stays shown however often the link drops, which a local reset
+       in one of the re-locks ends.
+     - minor
+     - The specification gives the rule as the first status after the link
+       reset being the first since a local reset, lists the orders of
+       resets that lead to it, and says that ``LOCAL_STATUS`` bit 18 shows
+       every such case.
+     - The ``local_during_relock``, ``local_at_release``, ``both_resets``,
+       ``local_after_set`` and ``second_reset`` cases of
+       ``tests/eco4_coef_lost``.
+   * - DR-52
+     - The re-lock sequence said that ``COEF_LOST`` at 0 means that no word
+       was lost, which is false after any local reset in the re-lock.
+     - minor
+     - The sequence reads ``LOCAL_STATUS`` bit 18 first and writes all 64
+       phases when it is 0.
+     - The ``both_resets`` and ``local_at_release`` cases, which read bit 18
+       at 0 with ``COEF_LOST`` at 0.
+   * - DR-53
+     - A ``COEF_HI`` packet not executed before the link drops is lost
+       without the bit, and the texts read as covering software's last
+       writes.
+     - minor
+     - The specification and the sequence say that only executed writes
+       count, and tell you to send again every write sent after the last
+       read whose return arrived.
+     - The sweeps' offsets before the execution, at which the word is lost
+       and the bit must stay 0.
+   * - DR-54
+     - The multiplexer puts ``sticky[7]``, which is on no chain, onto bit 7
+       of the scanned return FIFO, so earlier test patterns no longer hold,
+       and scan tests none of the new cells.
+     - minor
+     - The plan says so, and that patterns must be made again for each
+       ECO 4 netlist with both flops unknown (as DR-38). The block has no
+       pattern generation, so none were made.
+     - The scan shift run on both ECO 4 layouts, which shows the chains
+       unchanged. Pattern generation is open.
+   * - DR-55
+     - The plan named no equivalence check of the ECO netlists against the
+       patched RTL, on which the state encoding, the D pins' next state and
+       the loads of read data bit 7 rest.
+     - note
+     - The sign-off command's equiv and rtl checks compare each routed
+       ECO 4 netlist with the patched RTL.
+     - SIGNOFF at ``cpri_dfr_eco4`` and ``cpri_dfr_final_eco4`` (equiv and
+       rtl).
+   * - DR-56
+     - The slack table left out the crossing from ``fresh`` into the two
+       flops, the ``STICKY`` write path to the mark and recovery and removal
+       at the new reset pin.
+     - note
+     - Rows added from the routed layouts.
+     - The plan's slack table and the sign-off command's slack check.
+   * - DR-57
+     - The specification did not say what a link reset that begins shortly
+       after a local reset does: the first status after it is still the
+       first since the local reset, so the bit stays 0.
+     - minor
+     - The specification lists this order of resets.
+     - The waiting-word sweep of ``tests/eco4_coef_lost``, which moves the
+       link reset from 4 cycles before the local release to 40 after it.
+   * - DR-58
+     - The specification gave about 20 link cycles for a word outstanding;
+       the test measured 11.
+     - note
+     - Corrected to 11.
+     - The one-word sweeps.
+   * - DR-59
+     - ``COEF_LO`` was said to be held until the matching ``COEF_HI``; any
+       ``COEF_HI`` takes it.
+     - note
+     - The register table says so.
+     - The two-word sweeps, which rely on it.

@@ -1080,7 +1080,7 @@ that is waiting or in transfer, and it has no reset, so that the mark
 survives a link reset. ``sticky[7]`` is the register bit, reset by the link
 reset like the other sticky bits::
 
-  coef_pend' = coef_write | coef_pend & (state' != IDLE | coef_waiting | !status_seen & !resend
+  coef_pend' = coef_write | coef_pend & (state' != IDLE & status_seen | coef_waiting | !status_seen & !resend
                                          | sticky[7] & !(write_sticky & cmd_data[7]) | !lnk_rst_n)
   sticky'[7] = coef_pend & status_take & !fresh & !status_seen | sticky[7] & !(write_sticky & cmd_data[7])
   read_data[7] = (cmd_addr == STICKY) ? sticky[7] : read_data_old[7]
@@ -1096,8 +1096,9 @@ a local reset (``status_take & fresh``). The mark holds:
 * from the end of the reset until the first status after it
   (``status_seen`` is 0). If that status is the first since a local reset,
   the mark drops, because every phase must then be written again; this also
-  drops a mark that power-up left at random. Otherwise the status sets
-  ``COEF_LOST``;
+  drops a mark that power-up left at random. The bridge's state holds the
+  mark only once that status has been taken, so a transfer under way at it
+  can't keep a stale mark. Otherwise the status sets ``COEF_LOST``;
 * while ``COEF_LOST`` stays set, so that a second link reset before you
   clear the bit sets it again. The term drops in the cycle of the clearing
   write, so a link reset after it sets nothing.
@@ -1105,7 +1106,7 @@ a local reset (``status_take & fresh``). The mark holds:
 The multiplexer on read data bit 7 needs no other term, because the old read
 logic gives 0 on that bit at the ``STICKY`` address.
 
-Three maps were laid out. The first put ``state' != IDLE`` through a NOR2 at
+Four maps were laid out. The first put ``state' != IDLE`` through a NOR2 at
 the state logic and three more gates on the west side, about 550 um away. At
 the slow corner the path from ``coef_waiting`` through the state logic to
 ``coef_pend`` missed setup by 0.025 ns on the base, because the state's next
@@ -1114,9 +1115,14 @@ clock gate's early leaf. The second let the next state enter the last two
 gates, an OAI21 and the NAND2 at the flop, and met timing, but the review
 found that an asynchronous reset could drop the mark (DR-49) and that a mark
 left at random at power-up could outlive the first status (DR-50). The third
-map, below, adds the reset and first-status terms, takes each spare flop's
-clock from a leaf of flops only, and moves gates to free spares while the new
-wire gets shorter.
+added the reset term and a first-status term, but still let a transfer under
+way at the first status hold a stale mark, which the ``stale_mark`` cases of
+the coefficient-loss test show. The fourth, below, lets the next state hold
+the mark only after the first status, takes the reset from the active-high
+root of the link reset tree into the OAI21 at the flop, clocks the spare
+flops from leaves of flops only, and moves gates to free spares while the
+new wire, with the nets from the next state weighted four times, gets
+shorter.
 
 .. list-table::
    :header-rows: 1
@@ -1133,12 +1139,12 @@ wire gets shorter.
    * - ``pend_rest_n``
      - AOI21
      - ``!(coef_write | coef_pend & pend_kept)``
-   * - ``state_1_n``, ``state_1_held``
-     - INV, NAND2
-     - ``state'[1] | !lnk_rst_n``
+   * - ``idle_next``, ``seen_n``, ``busy_seen``
+     - NOR2, INV, NOR2
+     - ``state' != IDLE & status_seen``
    * - ``pend_busy_n``, ``pend_next``
      - OAI21, NAND2
-     - ``coef_pend'``
+     - ``coef_pend'``, the reset entering the OAI21
    * - ``take_n``, ``take_kept``
      - INV, NOR2
      - ``status_take & !fresh``
@@ -1155,7 +1161,7 @@ wire gets shorter.
      - spare flops of ``lnk_clk``
      - ``coef_pend``, ``sticky[7]``
 
-The base takes these 17 gates and two flops. The final revision adds an
+The base takes these 18 gates and two flops. The final revision adds an
 inverter, because its synthesis left only the complement of the ``STICKY``
 write strobe.
 
@@ -1174,38 +1180,38 @@ shorter. Each flop takes the nearest ``lnk_clk`` leaf that drives flops
 alone and has room. The islands below are those of the ECO's layouts (runs:
 ECO 4).
 
-.. list-table:: Base revision, 19 spare cells in 8 islands
+.. list-table:: Base revision, 20 spare cells in 9 islands
    :header-rows: 1
 
    * - Island
      - Cells taken
      - Logic joined
+   * - 8
+     - NAND2 ``lost_keep_n``
+     - ``STICKY`` write strobe, ``cmd_data[7]``
    * - 11
      - MUX2 ``read_7``
      - read data bit 7 ahead of the return FIFO
-   * - 14
-     - NAND2 ``lost_set_n``
-     - 
    * - 15
-     - flop ``pend``, AOI21 ``pend_rest_n``, INV ``take_n``, NAND2 ``pend_next``, NOR2 ``take_kept``
-     - coefficient write strobe, status transfer strobe
-   * - 19
-     - NAND2 ``pend_kept``, NOR2 ``pend_idle``
-     - ``coef_waiting``
-   * - 21
-     - NAND2 ``lost_held_n``, NOR2 ``lost_set``
+     - AOI21 ``lost_next_n``, NAND2 ``lost_held_n``, NOR2 ``lost_set``
      - ``status_seen``
+   * - 19
+     - INV ``take_n``, NAND2 ``lost_set_n``, NOR2 ``take_kept``
+     - status transfer strobe, first status after a local reset
+   * - 21
+     - flop ``lost``, INV ``lost_next``, NAND2 ``pend_kept``, NOR2 ``pend_idle``
+     - ``coef_waiting``
    * - 22
-     - NAND2 ``lost_keep_n``, NOR2 ``first_wait``
-     - ``STICKY`` write strobe, ``cmd_data[7]``, first status after a local reset
+     - INV ``seen_n``, NOR2 ``first_wait``
+     - ``status_seen``, first status after a local reset
    * - 24
-     - flop ``lost``, AOI21 ``lost_next_n``, INV ``lost_next``, NAND2 ``state_1_held``, OAI21 ``pend_busy_n``
-     - ``cfg_state`` next value, link reset tree
+     - flop ``pend``, AOI21 ``pend_rest_n``, NAND2 ``pend_next``, NOR2 ``busy_seen``, OAI21 ``pend_busy_n``
+     - coefficient write strobe, link reset tree
    * - 39
-     - INV ``state_1_n``
+     - NOR2 ``idle_next``
      - ``cfg_state`` next value
 
-.. list-table:: Final revision, 20 spare cells in 8 islands
+.. list-table:: Final revision, 21 spare cells in 8 islands
    :header-rows: 1
 
    * - Island
@@ -1214,34 +1220,33 @@ ECO 4).
    * - 5
      - INV ``write_sticky_inverted``, NAND2 ``lost_keep_n``
      - ``STICKY`` write strobe, ``cmd_data[7]``
-   * - 7
-     - flop ``lost``, AOI21 ``lost_next_n``, INV ``lost_next``
-     - 
    * - 12
-     - flop ``pend``, AOI21 ``pend_rest_n``, MUX2 ``read_7``, NAND2 ``pend_next``, OAI21 ``pend_busy_n``
-     - coefficient write strobe, ``cfg_state`` next value, read data bit 7
+     - flop ``pend``, AOI21 ``pend_rest_n``, MUX2 ``read_7``, NAND2 ``pend_next``, NOR2 ``busy_seen``, OAI21 ``pend_busy_n``
+     - coefficient write strobe, read data bit 7
    * - 13
-     - NAND2 ``lost_held_n``, NOR2 ``pend_idle``
+     - flop ``lost``, INV ``lost_next``, NAND2 ``pend_kept``, NOR2 ``pend_idle``
      - ``coef_waiting``
-   * - 16
-     - NAND2 ``lost_set_n``, NOR2 ``lost_set``
-     - ``status_seen``
    * - 19
-     - INV ``state_1_n``, NAND2 ``pend_kept``, NOR2 ``first_wait``
-     - ``cfg_state`` next value, first status after a local reset
-   * - 20
-     - NAND2 ``state_1_held``
-     - link reset tree
+     - INV ``seen_n``, NAND2 ``lost_held_n``, NOR2 ``idle_next``
+     - ``cfg_state`` next value, ``status_seen``
+   * - 21
+     - NOR2 ``lost_set``
+     - ``status_seen``
    * - 23
-     - INV ``take_n``, NOR2 ``take_kept``
-     - status transfer strobe
+     - AOI21 ``lost_next_n``, INV ``take_n``, NAND2 ``lost_set_n``, NOR2 ``take_kept``
+     - status transfer strobe, first status after a local reset
+   * - 25
+     - NOR2 ``first_wait``
+     - ``status_seen``, first status after a local reset
 
-The new wires add 5.6 mm (base) and 4.7 mm (final) in all, each net
+The new wires add 4.8 mm (base) and 5.0 mm (final) in all, each net
 estimated by its pins' bounding box. The longest are ``sticky[7]`` to its
-four loads (684 um base), ``state'[0]`` to the OAI21 (471 um base), the
-multiplexer's output to the return FIFO (495 um final) and the link reset tap
-(327 um base, 285 um final). All of them lie on paths with more than a
-nanosecond of slack.
+loads (589 um base), the multiplexer's output to the return FIFO
+(495 um final), the coefficient write strobe (467 um base), the cleared
+``STICKY`` write term (447 um final) and the bridge's idle next state to
+``busy_seen`` (403 um base). The link reset root lies 327 um (base) and
+200 um (final) from its OAI21. All of them lie on paths with more than
+0.6 ns of slack.
 
 Slack
 ^^^^^
@@ -1261,37 +1266,38 @@ layouts give (worst path through any gate of the class, the crossing from
      - Setup, slow, base / final
      - Hold, fast, base / final
    * - ``cfg_state`` next value to ``coef_pend``
-     - +1.103 / +3.608 ns
-     - +0.415 / +0.369 ns
+     - +0.693 / +3.262 ns
+     - +0.558 / +0.473 ns
    * - status transfer strobe to ``coef_pend``
-     - +3.605 / +2.306 ns
-     - +0.446 / +0.475 ns
+     - +3.800 / +1.866 ns
+     - +0.484 / +0.608 ns
    * - status transfer strobe to ``sticky[7]``
-     - +2.975 / +2.574 ns
-     - +0.340 / +0.357 ns
+     - +3.759 / +1.890 ns
+     - +0.331 / +0.581 ns
    * - ``STICKY`` write and ``cmd_data[7]`` to both flops
-     - +2.633 / +3.108 ns
-     - +0.540 / +0.779 ns
+     - +2.591 / +2.677 ns
+     - +0.592 / +0.934 ns
    * - ``sticky[7]`` and the address to the return FIFO
-     - +1.778 / +2.133 ns
-     - +0.593 / +0.576 ns
+     - +1.788 / +2.134 ns
+     - +0.563 / +0.602 ns
    * - ``fresh`` (local side) to both flops, 8 ns limit
-     - +4.256 / +4.221 ns
+     - +4.622 / +3.778 ns
      -
    * - link reset to ``sticky[7]``, recovery / removal
-     - +5.046 / +4.665 ns
-     - +0.838 / +0.975 ns
+     - +5.095 / +4.766 ns
+     - +0.826 / +0.944 ns
 
 The worst setup path of each revision is the one of ECO 3 (+0.482 ns base,
 +0.687 ns final), and the worst hold path too.
 
 The reset is asserted asynchronously, so the mark's D input must not dip
 while the reset clears the registers that it reads. The reset term enters
-two gates before the flop (``state_1_held``, then ``pend_busy_n``), from the
-net of the link reset tree nearest the flops that lies on the reset path of
-every register that the mark reads, so it holds D before any of them can
-change it. With OpenSTA's clear arcs enabled, from the reset synchronizer's
-output:
+the OAI21 next to the flop, from the active-high net of the link reset tree
+that lies on the reset path of every register that the mark reads (the
+scan-mode multiplexer's output), so it holds D before any of them can change
+it. ``make eco4-reset-race`` and ``make eco4-final-reset-race`` time it with
+OpenSTA's clear arcs enabled, from the reset synchronizer's output, on the
+routed parasitics, and fail if the reset term is not first:
 
 .. list-table::
    :header-rows: 1
@@ -1300,22 +1306,20 @@ output:
      - Slow, base / final
      - Fast, base / final
    * - ``pend_busy_n`` low through the reset term, latest
-     - 1.210 / 1.313 ns
-     - 0.460 / 0.506 ns
-   * - ``state'[1]`` through the state flops, earliest
-     - 4.254 / 2.236 ns
-     - 1.617 / 0.874 ns
-   * - ``state'[0]`` through the state flops, earliest
-     - 4.151 / 1.937 ns
-     - 1.580 / 0.755 ns
-   * - the other hold terms, earliest
-     - 2.234 / 2.996 ns
-     - 0.842 / 1.128 ns
+     - 0.795 / 0.601 ns
+     - 0.319 / 0.236 ns
+   * - the state term at the OAI21, earliest
+     - 2.177 / 2.480 ns
+     - 0.822 / 0.934 ns
+   * - the other hold terms at the NAND2, earliest
+     - 2.465 / 3.195 ns
+     - 0.921 / 1.209 ns
 
-The reset term wins by 1.0 ns (base) and 0.6 ns (final) at the slow corner
-and by 0.38 ns and 0.25 ns at the fast corner. A ``COEF_HI`` executed in the
-cycle in which the reset begins may or may not leave its word and its mark,
-as any register write then.
+The reset term wins by 1.38 ns (base) and 1.88 ns (final) at the slow
+corner and by 0.50 ns and 0.70 ns at the fast corner. The check failed, as
+it must, when the reset term was taken through a state flop instead. A
+``COEF_HI`` executed in the cycle in which the reset begins may or may not
+leave its word and its mark, as any register write then.
 
 Clocks, resets and scan
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -1334,11 +1338,11 @@ gate's clock and cut the hold slack of the paths into the waiting word to
      - Base leaf, sinks after
      - Final leaf, sinks after
    * - ``pend``
-     - ``clknet_leaf_100_lnk_clk``, 8
-     - ``clknet_leaf_219_lnk_clk``, 6
-   * - ``lost``
      - ``clknet_leaf_150_lnk_clk``, 8
-     - ``clknet_leaf_99_lnk_clk``, 5
+     - ``clknet_leaf_219_lnk_clk``, 7
+   * - ``lost``
+     - ``clknet_leaf_100_lnk_clk``, 8
+     - ``clknet_leaf_219_lnk_clk``, 7
 
 The skew of ``lnk_clk`` is expected to stay near that of ECO 3, since each
 flop joins a leaf that already clocks flops; the sign-off command's clock
@@ -1348,7 +1352,7 @@ the link reset. ``lost`` takes ``RESET_B`` from the nearest net of the link
 reset tree that serves the sticky bits and has room for one load. Both flops
 keep ``SCE`` and ``SCD`` tied low and stay off the scan chains, so the chains
 and the scan shift are those of ECO 1. Scan then tests neither flop nor the
-17 (base) or 18 (final) gates, whose faults are seen only by function, and
+18 (base) or 19 (final) gates, whose faults are seen only by function, and
 the return FIFO's bit 7 now captures ``sticky[7]``, which is not on a chain,
 whenever the scanned address decodes ``STICKY``: test patterns must be made
 again for each ECO 4 netlist with both flops unknown (DR-38).
@@ -1361,11 +1365,11 @@ check. A violation stops the stage, since a diode is a base-layer cell; the
 fix would then be a jump to a higher layer near the gate, routed in the ECO
 script. Neither revision had a violation.
 
-After ECO 4 the base has 539 spare cells (99 islands) and the final 544
+After ECO 4 the base has 538 spare cells (99 islands) and the final 543
 (101 islands). Every island keeps a flop of each clock that it serves but
-islands 15 and 24 (base) and 7 and 12 (final), which have given their
-``lnk_clk`` flop, and 29 of the larger islands in either revision keep their
-AOI21, OAI21 and MUX2.
+islands 21 and 24 (base) and 12 and 13 (final), which have given their
+``lnk_clk`` flop, and 29 of the larger islands in either revision keep
+their AOI21, OAI21 and MUX2.
 
 Long-reach derivative
 ---------------------
