@@ -41,7 +41,19 @@ $$($(1)_FLOW)/6_final.def: $$($(1)_FLOW)/spares.sha256
 	  --report $$($(1)_FLOW)/fix_map.tsv
 	$$(call eco_orfs,$$($(1)_FLOW),$(4)) run RUN_SCRIPT=$(ROOT)/eco/eco4/spares.tcl RUN_LOG_NAME_STEM=eco_1_spares \
 	  REVISION_BITS=$$($(1)_FLOW)/revision.tsv ECO_CHANGES=$$($(1)_FLOW)/changes.tsv
-	$$(call eco_finish,$$($(1)_FLOW),$(4),$$($(1)_RESULTS))
+	$$(call eco4_finish,$$($(1)_FLOW),$(4),$$($(1)_RESULTS))
+endef
+
+# Final report, DEF and merged GDS, as the earlier ECOs make them but with
+# the report and the merge in two runs of the flow, because under make -j the
+# merge can start before the report has written the DEF that it reads
+define eco4_finish
+	cp $(3)/eco_0_start.sdc $(3)/6_1_fill.sdc
+	$(call eco_orfs,$(1),$(2)) do-6_report
+	$(call eco_orfs,$(1),$(2)) do-gds
+	cp $(3)/6_1_fill.sdc $(3)/6_final.sdc
+	cp $(3)/6_final.gds $(1)/6_final.gds
+	cp $(3)/6_final.def $(1)/6_final.def
 endef
 
 $(eval $(call eco4_layout,ECO4,$(ECO4_BUILD),ECO3,$(ECO4_NETLIST)))
