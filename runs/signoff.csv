@@ -75,6 +75,25 @@ cpri_dfr_eco3,setup_slack_ns,0.482114
 cpri_dfr_eco3,synth_cells,32777
 cpri_dfr_eco3,timed_endpoints,34516
 cpri_dfr_eco3,wire_length_um,3.08449e+06
+cpri_dfr_eco4,bench_read_latency_cycles,8
+cpri_dfr_eco4,bench_samples_per_kcycle,2000
+cpri_dfr_eco4,bench_workload_end_ns,371096
+cpri_dfr_eco4,bench_workload_start_ns,125301
+cpri_dfr_eco4,cell_area_um2,757933
+cpri_dfr_eco4,core_area_um2,3.75049e+06
+cpri_dfr_eco4,die_area_um2,3.87367e+06
+cpri_dfr_eco4,die_aspect,1.5
+cpri_dfr_eco4,excepted_endpoints,7634
+cpri_dfr_eco4,exceptions,16
+cpri_dfr_eco4,hold_slack_ns,0.098954
+cpri_dfr_eco4,max_delays_ns,8
+cpri_dfr_eco4,period_ns,8.138
+cpri_dfr_eco4,power_mw,52.659
+cpri_dfr_eco4,read_latency_spread,0
+cpri_dfr_eco4,setup_slack_ns,0.482114
+cpri_dfr_eco4,synth_cells,32585
+cpri_dfr_eco4,timed_endpoints,34522
+cpri_dfr_eco4,wire_length_um,3.08858e+06
 cpri_dfr_final,bench_read_latency_cycles,10
 cpri_dfr_final,bench_samples_per_kcycle,2000
 cpri_dfr_final,bench_workload_end_ns,371096
@@ -151,6 +170,25 @@ cpri_dfr_final_eco3,setup_slack_ns,0.686811
 cpri_dfr_final_eco3,synth_cells,35730
 cpri_dfr_final_eco3,timed_endpoints,36232
 cpri_dfr_final_eco3,wire_length_um,3.33322e+06
+cpri_dfr_final_eco4,bench_read_latency_cycles,10
+cpri_dfr_final_eco4,bench_samples_per_kcycle,2000
+cpri_dfr_final_eco4,bench_workload_end_ns,371096
+cpri_dfr_final_eco4,bench_workload_start_ns,125318
+cpri_dfr_final_eco4,cell_area_um2,814653
+cpri_dfr_final_eco4,core_area_um2,3.75049e+06
+cpri_dfr_final_eco4,die_area_um2,3.87367e+06
+cpri_dfr_final_eco4,die_aspect,1.5
+cpri_dfr_final_eco4,excepted_endpoints,8446
+cpri_dfr_final_eco4,exceptions,16
+cpri_dfr_final_eco4,hold_slack_ns,0.101452
+cpri_dfr_final_eco4,max_delays_ns,8
+cpri_dfr_final_eco4,period_ns,8.138
+cpri_dfr_final_eco4,power_mw,55.4337
+cpri_dfr_final_eco4,read_latency_spread,0
+cpri_dfr_final_eco4,setup_slack_ns,0.686811
+cpri_dfr_final_eco4,synth_cells,35601
+cpri_dfr_final_eco4,timed_endpoints,36238
+cpri_dfr_final_eco4,wire_length_um,3.3376e+06
 cpri_dfr_final_lr,bench_read_latency_cycles,10
 cpri_dfr_final_lr,bench_samples_per_kcycle,2000
 cpri_dfr_final_lr,bench_workload_end_ns,387762
