@@ -40,6 +40,19 @@ points of a transfer, both resets together, and a local reset before and
 after the bit is set. ``SHORT=1`` runs every third offset (every sixth for
 two words, every fourth for the waiting sweep) and 53 cases in all.
 
+Later, for DR-50, 41 ``stale_mark`` cases were added to the RTL runs (11 with
+``SHORT=1``): the mark is forced at power-up, the local reset is held past
+the lock with two register writes, and a link reset comes 0 to 40 cycles
+after the local release; ``COEF_LOST`` must stay 0. Both revisions pass the
+272 cases (88 s each). A copy with the third map's logic, in which the
+bridge's state holds the mark before the first status, fails at 16 cycles::
+
+   FAIL stale_mark: COEF_LOST is 1 after a link reset 16 cycles after the local release, expected 0 (STICKY 00000080)
+
+The routed netlists of the fourth map pass the 231 cases of the table below
+(474 s base, 438 s final); the ``stale_mark`` cases force a flop by its RTL
+name and are left out of netlist runs.
+
 .. list-table::
    :header-rows: 1
 
