@@ -624,6 +624,61 @@ One row per run that decided something. Timing is at the slow corner
      - 749,166 / 801,807
      - 54.1% / 55.1%
      - :doc:`long_reach`
+   * - ECO 4 base, first map (state's next value through a NOR2, 16 spares)
+     - routed timing stage
+     - -0.025
+     - -0.025
+     - +0.076 (fast)
+     - none reported (ECO's global routes)
+     - 0
+     - 39,799
+     - 757,933
+     - 55.0%
+     - :doc:`eco4`
+   * - ECO 4, second map (OAI21 at the flop), reviewed: DR-49 and DR-50
+     - routed timing stage, both revisions
+     - +0.482 / +0.649
+     - 0
+     - +0.093 / +0.102 (fast)
+     - none reported (ECO's global routes)
+     - 0
+     - 39,799 / 43,462
+     - 757,933 / 814,653
+     - 55.0% / 56.5%
+     - :doc:`eco4`
+   * - ECO 4 base, third map (reset term; a flop on a clock gate's leaf)
+     - routed timing stage
+     - +0.482
+     - 0
+     - +0.065 (fast)
+     - none reported (ECO's global routes)
+     - 0
+     - 39,799
+     - 757,933
+     - 55.0%
+     - :doc:`eco4`
+   * - ECO 4 base, fourth map: mutants 25 of 30 (pending, tool), every other check PASS
+     - routed, full sign-off
+     - +0.482
+     - 0
+     - +0.099 (fast)
+     - none reported (ECO's global routes)
+     - 0
+     - 39,799
+     - 757,933
+     - 55.0%
+     - :doc:`eco4`
+   * - ECO 4 final revision, fourth map: SIGNOFF PASS
+     - routed, full sign-off
+     - +0.687
+     - 0
+     - +0.101 (fast)
+     - none reported (ECO's global routes)
+     - 0
+     - 43,462
+     - 814,653
+     - 56.5%
+     - :doc:`eco4`
 
 Cell area is the placed standard-cell area without fill and macros, and the
 overflow is the router's last global-route figure. The release 1.1 rows come
