@@ -6,6 +6,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 include $(ROOT)/tools/tools.mk
+include $(ROOT)/tests/block_models.mk
 
 ECO4_BUILD ?= $(ROOT)/build/eco4
 ECO4_FINAL_BUILD ?= $(ROOT)/build/eco4_final
@@ -29,15 +30,6 @@ SOURCES_eco4_final = $(ECO4_FINAL_BUILD)/src
 SOURCES_eco3 = $(ECO3_BUILD)/src
 SOURCES_eco3_final = $(ECO3_FINAL_BUILD)/src
 
-SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
-MODEL_FILES = \
-	$(CELL_MODELS)/sg13g2_udp.v \
-	$(CELL_MODELS)/sg13g2_stdcell.v \
-	$(SRAM_MODELS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
-	$(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-	$(SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
-	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 BENCH_FILES = model/cpri_dfr_model_pkg.sv tb/cpri_dfr_if.sv tb/cpri_dfr_tb_pkg.sv
 TEST_FILES = $(CURDIR)/coef_lost_pkg.sv $(CURDIR)/tb_coef_lost.sv
 
