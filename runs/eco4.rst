@@ -211,11 +211,27 @@ final revision's)::
     PASS  drc          3 of 3 items passed, 1910 s      (base ECO 4)
     PASS  drc          3 of 3 items passed, 1959 s      (final ECO 4)
 
+``signoff run --release`` on the same layouts::
+
+    SIGNOFF FAIL cpri_dfr_eco4 (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cpri_dfr_final_eco4: 31 passed; not applicable: rebuilt, levels, faults
+
+The base's release run fails on the pending mutant item alone, since a
+release allows nothing open (852 s and 823 s).
+
 ``make eco4-handoff`` and ``make eco4-final-handoff`` passed every view
 check, with abstracts equal to release 1.0's (498 pin records), in 212 s and
 261 s. The routed pictures, 1800 px wide with the spare cells taken marked
 by island, are ``runs/pictures/cpri_dfr_eco4_routed.png`` and
 ``cpri_dfr_final_eco4_routed.png``.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of commit 206fba6 with an empty HOME passed all
+11 steps in 823 s; its new step ``eco4_bench`` (140 s) runs both ECO 4
+levels' bench, the ECO 1 reset runs on them and the coefficient-loss sweep
+with ``SHORT=1``.
 
 Not done
 --------
