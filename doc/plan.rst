@@ -1369,7 +1369,13 @@ After ECO 4 the base has 538 spare cells (99 islands) and the final 543
 (101 islands). Every island keeps a flop of each clock that it serves but
 islands 21 and 24 (base) and 12 and 13 (final), which have given their
 ``lnk_clk`` flop, and 29 of the larger islands in either revision keep
-their AOI21, OAI21 and MUX2.
+their AOI21, OAI21 and MUX2. With those two flops gone, the free
+``lnk_clk`` spare flops no longer reach every register within 200 um: the
+farthest register lies 215.2 um from one in the base (3 registers beyond
+200 um) and 260.1 um in the final revision (101 registers, around the
+bridge's link side), so a later fix there pays a longer wire. The floorplan
+check judges the islands' reach with the taken flops, which the fix's map
+names, and reports the free flops' reach.
 
 Long-reach derivative
 ---------------------

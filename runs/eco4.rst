@@ -233,6 +233,25 @@ CI
 levels' bench, the ECO 1 reset runs on them and the coefficient-loss sweep
 with ``SHORT=1``.
 
+Floorplan and scan check
+------------------------
+
+The check judged every spare flop as tied and unloaded, so it failed on the
+two flops that ECO 4 takes and on the reach of the spare flops left free.
+It now reads the fix's map (``TAKEN``): a taken flop must be clocked from
+its clock, drive a load and keep its scan inputs tied, the islands' reach is
+judged with every spare flop, and the free flops' reach is reported::
+
+    PASS  spare_flops   101 spare flops, 99 with inputs and clocks tied and no load, 2 taken by the fix and clocked, off the chains
+    PASS  spare_reach   farthest register from a spare flop of its clock: lnk_clk 175.7 um, loc_clk 164.5 um; 0 beyond 200.0 um
+          from the spare flops left free: lnk_clk 215.2 um (u_wr_dist.last_index[4]), loc_clk 164.5 um; 3 beyond 200.0 um
+
+The final revision's free ``lnk_clk`` flops reach 260.1 um (101 registers
+beyond 200 um). With a map that names only one of the base's two flops, the
+check fails on the other (``spare_24_ff_lnk: CLK not on a tie-low cell, D not
+on a tie-low cell, Q has a load``); without a map, on ECO 3's layouts, it reads
+as before.
+
 Not done
 --------
 

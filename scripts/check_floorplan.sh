@@ -2,7 +2,7 @@
 # Floorplan and scan check of a placed cpri_dfr
 
 if [ $# -lt 1 ] || [ $# -gt 2 ]; then
-    echo "usage: $0 PLACED.def [flow/config.mk]" >&2
+    echo "usage: $0 PLACED.def [flow/config.mk]   (TAKEN=fix_map.tsv for a layout whose spares a fix took)" >&2
     exit 2
 fi
 

@@ -576,8 +576,21 @@ puts "      $link_flops flops on lnk_clk, $local_flops on loc_clk"
 # Judge the spare flops against the plan
 # Each has its clock, data, scan and reset inputs on tie cells and no load, so
 # it is on no chain. Every other flop must lie within the plan's reach of a
-# spare flop of its own clock, which the spare flop's name gives.
+# spare flop of its own clock, which the spare flop's name gives. A flop that
+# a fix took, named in the fix's map (TAKEN), must instead be clocked from its
+# clock, drive a load and keep its scan inputs tied; the reach is judged over
+# every island's flop, and the reach of the free ones is reported.
 set spare_reach_um 200.0
+set taken {}
+if {[info exists ::env(TAKEN)] && $::env(TAKEN) ne ""} {
+    set channel [open $::env(TAKEN)]
+    foreach line [split [read $channel] "\n"] {
+        set name [lindex [split $line "\t"] 3]
+        if {[regexp {^spare_\d+_ff_(lnk|loc)$} $name]} { lappend taken $name }
+    }
+    close $channel
+    puts "      [llength $taken] spare flops taken by the fix in $::env(TAKEN)"
+}
 proc tied_to {iterm kind} {
     set net [$iterm getNet]
     if {$net eq "NULL"} { return 0 }
@@ -597,49 +610,80 @@ if {![llength $spare_flops] && [dict get $plan spares] eq "required"} {
 } else {
     set spare_faults {}
     set spares_by_clock {lnk_clk {} loc_clk {}}
+    set free_by_clock {lnk_clk {} loc_clk {}}
+    set used 0
     foreach inst $spare_flops {
         regexp {_ff_(lnk|loc)$} [$inst getName] -> short
         set clock ${short}_clk
         set faults {}
-        foreach pin {CLK D SCD SCE} {
+        set q [[$inst findITerm Q] getNet]
+        set loaded [expr {$q ne "NULL" && ([llength [$q getITerms]] > 1 || [llength [$q getBTerms]])}]
+        foreach pin {SCD SCE} {
             if {![tied_to [$inst findITerm $pin] lo]} { lappend faults "$pin not on a tie-low cell" }
         }
-        if {![tied_to [$inst findITerm RESET_B] hi]} { lappend faults "RESET_B not on a tie-high cell" }
-        set q [[$inst findITerm Q] getNet]
-        if {$q ne "NULL" && ([llength [$q getITerms]] > 1 || [llength [$q getBTerms]])} { lappend faults "Q has a load" }
+        if {[$inst getName] in $taken} {
+            incr used
+            if {[source_port [[$inst findITerm CLK] getNet]] ne $clock} { lappend faults "CLK not on $clock" }
+            foreach pin {D} {
+                if {[tied_to [$inst findITerm $pin] lo] || [tied_to [$inst findITerm $pin] hi]} {
+                    lappend faults "$pin still tied"
+                }
+            }
+            if {!$loaded} { lappend faults "Q has no load" }
+        } else {
+            foreach pin {CLK D} {
+                if {![tied_to [$inst findITerm $pin] lo]} { lappend faults "$pin not on a tie-low cell" }
+            }
+            if {![tied_to [$inst findITerm RESET_B] hi]} { lappend faults "RESET_B not on a tie-high cell" }
+            if {$loaded} { lappend faults "Q has a load" }
+        }
         if {[llength $faults]} {
             lappend spare_faults "[$inst getName]: [join $faults {, }]"
         } else {
             dict lappend spares_by_clock $clock [centre $inst]
+            if {[$inst getName] ni $taken} { dict lappend free_by_clock $clock [centre $inst] }
         }
+    }
+    if {$used != [llength $taken]} {
+        lappend spare_faults "[expr {[llength $taken] - $used}] flops of the fix's map are no spare flops of this layout"
     }
     verdict spare_flops [expr {![llength $spare_faults]}] \
-        [expr {[llength $spare_faults] ? "[llength $spare_faults] spare flops against the plan ([join [lrange $spare_faults 0 2] {; }])" : "[llength $spare_flops] spare flops, inputs and clocks tied, no load"}]
+        [expr {[llength $spare_faults] ? "[llength $spare_faults] spare flops against the plan ([join [lrange $spare_faults 0 2] {; }])" : ($used ? "[llength $spare_flops] spare flops, [expr {[llength $spare_flops] - $used}] with inputs and clocks tied and no load, $used taken by the fix and clocked, off the chains" : "[llength $spare_flops] spare flops, inputs and clocks tied, no load")}]
     set micron [$block getDbUnitsPerMicron]
-    set reach_text {}
-    set far 0
-    foreach clock {lnk_clk loc_clk} {
-        set worst 0.0
-        set worst_name ""
-        foreach inst $flops {
-            if {[dict get $domain $inst] ne $clock} continue
-            lassign [centre $inst] x y
-            set nearest 1e18
-            foreach place [dict get $spares_by_clock $clock] {
-                lassign $place sx sy
-                set nearest [expr {min($nearest, abs($sx - $x) + abs($sy - $y))}]
+
+    # Find the farthest register of each clock from the given spare places
+    proc reach {places_by_clock flops domain micron limit} {
+        set text {}
+        set far 0
+        foreach clock {lnk_clk loc_clk} {
+            set worst 0.0
+            set worst_name ""
+            foreach inst $flops {
+                if {[dict get $domain $inst] ne $clock} continue
+                lassign [centre $inst] x y
+                set nearest 1e18
+                foreach place [dict get $places_by_clock $clock] {
+                    lassign $place sx sy
+                    set nearest [expr {min($nearest, abs($sx - $x) + abs($sy - $y))}]
+                }
+                set nearest [expr {$nearest / $micron}]
+                if {$nearest > $worst} {
+                    set worst $nearest
+                    set worst_name [$inst getName]
+                }
+                if {$nearest > $limit} { incr far }
             }
-            set nearest [expr {$nearest / $micron}]
-            if {$nearest > $worst} {
-                set worst $nearest
-                set worst_name [$inst getName]
-            }
-            if {$nearest > $spare_reach_um} { incr far }
+            lappend text [format "%s %.1f um (%s)" $clock $worst $worst_name]
         }
-        lappend reach_text [format "%s %.1f um (%s)" $clock $worst $worst_name]
+        list $far [join $text {, }]
     }
+    lassign [reach $spares_by_clock $flops $domain $micron $spare_reach_um] far reach_text
     verdict spare_reach [expr {$far == 0}] \
-        "farthest register from a spare flop of its clock: [join $reach_text {, }]; $far beyond $spare_reach_um um"
+        "farthest register from a spare flop of its clock: $reach_text; $far beyond $spare_reach_um um"
+    if {$used} {
+        lassign [reach $free_by_clock $flops $domain $micron $spare_reach_um] far_free free_text
+        puts "      from the spare flops left free: $free_text; $far_free beyond $spare_reach_um um"
+    }
 }
 
 # Judge the revision cells

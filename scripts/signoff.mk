@@ -9,7 +9,8 @@ OWN_ENV = env FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT)
 
 .PHONY: signoff
 
-# Sign-off and the project's checks of one level of ECO 2, 3 or 4: $(1) the
+# Sign-off and the project's checks of one level of ECO 2, 3 or 4, with the
+# spare flops that a fix's map took: $(1) the
 # level, $(2) its variable prefix, $(3) the revision of release 1.0 that it
 # keeps the pins and outline of
 define eco_level_steps
@@ -21,7 +22,8 @@ define eco_level_steps
 	-@$(SIGNOFF_STEP) clocks_$(1) $(OWN_ENV) scripts/clock_report.sh \
 	  --spef-slow $(SIGNOFF_DIR)/$(DESIGN_NAME)_$(1)/$(SPEF_SLOW) --spef-fast $(SIGNOFF_DIR)/$(DESIGN_NAME)_$(1)/$(SPEF_FAST) \
 	  $($(2)_FLOW)/6_final.def
-	-@$(SIGNOFF_STEP) floorplan_$(1) $(OWN_ENV) scripts/check_floorplan.sh $($(2)_FLOW)/6_final.def
+	-@$(SIGNOFF_STEP) floorplan_$(1) $(OWN_ENV) TAKEN=$(wildcard $($(2)_FLOW)/fix_map.tsv) \
+	  scripts/check_floorplan.sh $($(2)_FLOW)/6_final.def
 	-@$(SIGNOFF_STEP) release_$(1) $(LAYOUT_COMPARE) $(LAYOUT_REFERENCE)/$(DESIGN_NAME)_$(3).layout $($(2)_FLOW)/6_final.def
 endef
 
