@@ -229,9 +229,10 @@ CI
 --
 
 ``.ci/run`` on a fresh clone of commit 206fba6 with an empty HOME passed all
-11 steps in 823 s; its new step ``eco4_bench`` (140 s) runs both ECO 4
-levels' bench, the ECO 1 reset runs on them and the coefficient-loss sweep
-with ``SHORT=1``.
+11 steps in 823 s, and on one of commit f0b8f78, after the floorplan check
+and the tests' shared models changed, in 641 s. Its new step ``eco4_bench``
+(140 s and 94 s) runs both ECO 4 levels' bench, the ECO 1 reset runs on them
+and the coefficient-loss sweep with ``SHORT=1``.
 
 Floorplan and scan check
 ------------------------
