@@ -42,7 +42,10 @@ WRONG_RUN = wrong_word.eco4
 # A run's file list, the design first: $(call file_list,RUN)
 rtl_design = $(SOURCES_$(1))/rtl/cpri_dfr_pkg.sv $(filter-out %/cpri_dfr_pkg.sv,$(sort $(wildcard $(SOURCES_$(1))/rtl/*.sv)))
 design_files = $(if $(filter gate,$(basename $(1))),+define+NETLIST $(NETLIST_$(subst .,,$(suffix $(1)))),$(call rtl_design,$(subst .,,$(suffix $(1)))))
-file_list = printf '%s\n' +define+FUNCTIONAL $(MODEL_FILES) $(call design_files,$(1)) \
+# The stale-mark cases force the ECO 4 RTL's mark by name, so they run on it alone
+STALE_RUNS = rtl.eco4 rtl.eco4_final wrong_word.eco4
+file_list = printf '%s\n' +define+FUNCTIONAL $(if $(filter $(STALE_RUNS),$(1)),+define+STALE_MARK) \
+	$(MODEL_FILES) $(call design_files,$(1)) \
 	$(addprefix $(SOURCES_$(subst .,,$(suffix $(1))))/,$(BENCH_FILES)) $(TEST_FILES)
 
 # The wrong-word run expects a word that the bench never wrote. Every word

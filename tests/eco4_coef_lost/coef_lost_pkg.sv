@@ -846,7 +846,7 @@ package coef_lost_pkg;
       local_during_relock_case();
       both_resets_case();
       local_at_release_case();
-`ifndef NETLIST
+`ifdef STALE_MARK
       for (int gap = 0; gap <= 40; gap += short_run ? 4 : 1)
         stale_mark_case(gap);
 `endif

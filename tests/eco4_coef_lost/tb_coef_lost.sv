@@ -80,7 +80,7 @@ module tb_coef_lost;
     end
   end
 
-`ifndef NETLIST
+`ifdef STALE_MARK
   // Set the mark for one cycle when a stale-mark case asks, as a random
   // power-up can
   always @(negedge lnk_clk) begin
