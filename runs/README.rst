@@ -679,6 +679,17 @@ One row per run that decided something. Timing is at the slow corner
      - 814,653
      - 56.5%
      - :doc:`eco4`
+   * - release 1.4, clean checkout (commit e1e2c24): ECO 4 final SIGNOFF PASS, base OPEN on mutants only, earlier levels as before
+     - GDS of all twelve, full sign-off of all twelve
+     - +0.482 / +0.687 (ECO 4)
+     - 0
+     - +0.099 / +0.101 (fast, ECO 4)
+     - none reported (ECO 4's global routes)
+     - 0
+     - 39,799 / 43,462
+     - 757,933 / 814,653
+     - 55.0% / 56.5%
+     - :doc:`make_signoff`, :doc:`eco4`
 
 Cell area is the placed standard-cell area without fill and macros, and the
 overflow is the router's last global-route figure. The release 1.1 rows come

@@ -225,6 +225,18 @@ check, with abstracts equal to release 1.0's (498 pin records), in 212 s and
 by island, are ``runs/pictures/cpri_dfr_eco4_routed.png`` and
 ``cpri_dfr_final_eco4_routed.png``.
 
+Clean checkout
+--------------
+
+A fresh clone built all twelve layouts with the working tree's DEFs byte for
+byte and ran ``make signoff`` whole (commit e1e2c24, 130 min): SIGNOFF OPEN
+at ``cpri_dfr_eco4`` on the pending mutant item alone, SIGNOFF PASS at
+``cpri_dfr_final_eco4``, and every earlier level as at release 2.0. One of
+its 69 steps failed, the release 1.3 run of the coefficient-loss test, whose
+stale-mark cases broke its build; after the fix (9eecde2) the step and the
+other two coefficient-loss steps passed in the same clone (runs:
+clean-checkout sign-off).
+
 CI
 --
 

@@ -1,6 +1,98 @@
 Clean-checkout sign-off
 =======================
 
+Release 1.4
+-----------
+
+A fresh clone of commit 55a7314, with an empty build folder and an empty
+HOME, built all twelve layouts with ``make final final-layout eco1-layout
+eco1-final-layout eco2-layout eco2-final-layout eco3-layout
+eco3-final-layout eco4-layout eco4-final-layout lr-layout lr-final-layout``
+on 8 threads in 31 min 55 s (1915 s), beside sign-off runs. Every DEF equals
+the working tree's byte for byte, the ten of releases 1.0 to 2.0 those
+recorded below and the two of ECO 4 ``9205b568deeb79e1`` (base) and
+``c6fb2c9f15feb976`` (final). The clone was then brought to commit e1e2c24,
+which adds the records, the pending row, the floorplan check of taken spares
+and the tests' steps and changes no layout input, and ``make signoff`` found
+the layouts current and judged the twelve levels one at a time in 130 min 1 s
+(7801 s). 68 of its 69 steps passed::
+
+    SIGNOFF OPEN cpri_dfr (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN cpri_dfr_final (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cpri_dfr_eco1 / final_eco1 / eco2 / final_eco2 / eco3 / final_eco3: 31 passed each
+    SIGNOFF OPEN cpri_dfr_eco4 (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cpri_dfr_final_eco4: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cpri_dfr_lr: 30 passed; SIGNOFF PASS cpri_dfr_final_lr: 31 passed
+
+Every level's record matched (21 of 21 items, 22 of 22 for the
+derivative). The frozen lines of both ECO 4 levels::
+
+    ports 0 changes, pins 0 changes, pin_order 0 changes, outline 0 changes,
+    base_layers 0 changes, layer/TopMetal1 0 changes
+
+with 63 (base) and 62 (final) nets rerouted against the goal of 108, and 0
+cells added, removed, moved and resized. ``cpri_dfr_eco4`` is open on the
+mutant item of ``signoff/pending`` alone (runs: ECO 4).
+
+.. list-table:: ECO 4 steps
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time (s)
+   * - sign-off, ECO 4 base and final
+     - SIGNOFF OPEN (mutants, pending), SIGNOFF PASS
+     - 501 and 518
+   * - four-state check, scan shift, clocks, floorplan and scan check,
+       release 1.0 compare, each revision
+     - PASS
+     - 0 to 38 each
+   * - ECO 1 reset runs on both ECO 4 revisions
+     - PASS
+     - 14
+   * - coefficient-loss sweep on both ECO 4 revisions' RTL
+     - PASS
+     - 128
+   * - the same on release 1.3's RTL, expected to fail
+     - FAIL, see below
+     - 0
+   * - the same on both routed ECO 4 netlists
+     - PASS
+     - 359
+   * - reset race, both revisions and corners
+     - PASS
+     - 6
+   * - zero fill at word 31 on the mutant, with the late copy failing
+     - PASS
+     - 19
+
+The failed step is a fault of the test, not of the design: the stale-mark
+cases added in commit 8076a2c force the ECO 4 mark by name, which release
+1.3's RTL lacks, so its runs did not build and showed no failure line.
+Commit 9eecde2 runs those cases on ECO 4's RTL alone. In the same clone,
+brought to 9eecde2, the step and the two other coefficient-loss steps were
+run again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step, commit 9eecde2
+     - Result
+     - Time (s)
+   * - coefficient-loss sweep on release 1.3's RTL, expected to fail
+     - PASS: both revisions fail, 36 cases each, on ``COEF_LOST`` alone
+     - 96
+   * - coefficient-loss sweep on both ECO 4 revisions' RTL
+     - PASS, 272 cases each
+     - 137
+   * - the same on both routed ECO 4 netlists
+     - PASS, 231 cases each
+     - 383
+
+No whole ``make signoff`` of commit 9eecde2 was run, so with the three
+steps above every project check has passed on the same clone and layouts,
+but not in one run.
+
 Release 2.0
 -----------
 
