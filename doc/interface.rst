@@ -146,9 +146,10 @@ packets arrived. While ``ulk_rd_valid`` is 0, ``ulk_rd_data`` is 0.
 A return FIFO of four words sits behind the port. A read packet that finds the
 FIFO full is dropped and counted in ``READ_DROPS``. The FIFO is full when it
 holds four words, the one on the port included. A read that finds it so is
-dropped even if the framer takes a word in the same cycle. The first word of a
-read reaches the port at most 8 link cycles after the last byte of its control
-word was sampled at ``lnk_data``.
+dropped even if the framer takes a word in the same cycle. A read meets the
+FIFO at the edge at which, with the FIFO empty, its word would reach the port.
+The first word of a read reaches the port at most 8 link cycles after the last
+byte of its control word was sampled at ``lnk_data``.
 
 With the FIFO empty, ``ulk_rd_valid`` rises 3 link cycles after the edge that
 sampled the control word's last byte when K28.5 is in lane 0, and 2 link
@@ -176,9 +177,9 @@ Timing from the frame strobe
 
 Let ``S`` be the rising edge of ``loc_clk`` at which ``frm_strobe`` is sampled
 1 after having been sampled 0. The frame point is ``P = S + READ_OFFSET``
-(edges). At an alignment, buffers ``k`` and ``k + 4`` are read at address 0 at
-edge ``P + 4 + k`` for ``k`` from 0 to 3, and every later slot ``j`` reads them
-at edge ``P + 4 + 4j + k``. The sample that carrier ``c`` computes from a read
+(edges, with the value at ``S``). At an alignment, buffers ``k`` and ``k + 4``
+are read at address 0 at edge ``P + 4 + k`` for ``k`` from 0 to 3, and every
+later slot ``j`` reads them at edge ``P + 4 + 4j + k``. The sample that carrier ``c`` computes from a read
 at edge ``R`` appears on the ports in the cycle after edge ``R + L``, where the
 read latency ``L`` is 8 local cycles in the base revision and 10 in the final
 revision, the same for every carrier.
@@ -203,14 +204,23 @@ The read side has three ways of taking a frame point:
 
 When ``FRAME_CYCLES`` edges pass after a frame point with no new one, the read
 side takes a frame point there itself (the flywheel), carries ``smp_sof`` on
-the slot that starts 4 edges later, and sets ``STROBE_MISSING``. A strobe that
-is sampled while the read side may not align (configuration not valid, or the
+the slot that starts 4 edges later, and sets ``STROBE_MISSING``. If
+``FRAME_CYCLES`` is written below the edges already counted since the last
+frame point, no flywheel frame point comes until the next strobe, or until the
+21-bit count wraps and reaches ``FRAME_CYCLES`` again (within 2^21 edges, 17.1
+ms, of the write), so ``smp_sof`` and ``STROBE_MISSING`` stop that long while
+samples flow.
+A strobe that is sampled while the read side may not align (configuration not
+valid, a coefficient phase not written since the last local reset, or the
 reference carrier's write-valid flag 0) is ignored. ``FRAME_CYCLES`` must be
 a multiple of 4.
 
 A strobe that is sampled while the read side counts ``READ_OFFSET`` down
 towards a frame point restarts the count from the new ``S``. The earlier frame
-point is dropped and never taken.
+point is dropped and never taken, unless ``READ_OFFSET`` is 0 at the new ``S``:
+the new frame point is then ``S``, and the earlier one is still taken. A
+strobe sampled at the frame point's own edge starts a new count, and that
+frame point is still taken.
 
 Resampling
 ^^^^^^^^^^
@@ -282,12 +292,13 @@ Link registers
      - ``BAD_PACKETS``
      - RW
      - 0
-     - [15:0] packets with a good CRC and an unknown type; any write clears
+     - [15:0] packets with a good CRC and an unknown type, saturating; any
+       write clears
    * - 0x0005
      - ``READ_DROPS``
      - RW
      - 0
-     - [15:0] read packets dropped at a full FIFO; any write clears
+     - [15:0] read packets dropped at a full FIFO, saturating; any write clears
    * - 0x0006
      - ``HF_RX_TIME``
      - RO
@@ -302,7 +313,9 @@ Link registers
      - ``LOCAL_STATUS``
      - RO
      - 0
-     - [9:0] reference fill ([10:0] in the long-reach derivative),
+     - the local side's last status; from a local reset until
+       ``LOCAL_RESET_SEEN`` is set it shows the values from before the reset:
+       [9:0] reference fill ([10:0] in the long-reach derivative),
        [16] running, [17] local configuration valid, [18] every coefficient
        phase written since the last local reset
    * - 0x0009
@@ -340,6 +353,9 @@ from ``VERIFY`` to ``LOCKED`` counts as a locked hyperframe's, so
 ``LOCAL_RESET_SEEN`` is set only after a local reset, when the first local
 status after it reaches the link side. A link reset, power-up included, never
 sets it, so ``STICKY`` reads 0 after power-up.
+
+With both domains out of reset, a local event sets its ``STICKY`` bit, and
+``LOCAL_STATUS`` follows the local side, within 48 link cycles.
 
 A swap requested by ``MAP_SWAP`` waits while the aligner is not locked, and
 ``MAP_SWAP`` reads 1 until it is done.
@@ -426,6 +442,7 @@ Link reset alone
   empties, ``ulk_rd_valid`` is 0, every link register and master copy takes
   its reset value and the slot maps return to the default. Every write-valid
   flag drops, so the read side freezes its loop and holds ``smp_valid`` at 0.
+  A freeze cancels every slot already read, so their samples are not output.
   What follows differs between the revisions of release 1.1 and those of
   ECO 1 (release 1.2); see *Link reset alone in ECO 1* below.
 
@@ -449,7 +466,8 @@ Local reset alone
   the local reset began is sent again when the reset ends, ahead of the
   registers. The whole transfer ends within 256 link cycles. The read side
   then waits until all 64 coefficient phases have been written again, so
-  you must reload the coefficients after every local reset.
+  you must reload the coefficients after every local reset. Write
+  coefficients after ``LOCAL_RESET_SEEN`` is set.
 
 No port accepts a transfer while the logic behind it is in reset. The
 internal reset ends two edges after the reset port rises, so inputs sampled
@@ -568,9 +586,12 @@ A coefficient word is *outstanding* from the link cycle in which its
 ``COEF_HI`` write is executed until the control unit takes the local side's
 acknowledge of it, which the local side gives once the word is in both
 lanes' memories. The control unit holds at most two outstanding words, one
-in transfer and one waiting behind it, so the words at stake are those of
-the last two ``COEF_HI`` writes; a word waits behind another only while a
-transfer is under way, for example while the local side is held in reset.
+in transfer and one waiting behind it, so the words at stake are the word in
+transfer and the last one written; a word waits behind another only while a
+transfer is under way, for example while the local side is held in reset. A
+``COEF_HI`` write while a word waits replaces the waiting word, so while the
+local side is held in reset only the first and the last word written are
+kept.
 With the bridge idle a word is outstanding for 11 link cycles.
 
 A link reset that begins while a word is outstanding may lose it. The word
@@ -724,7 +745,9 @@ Where requests meet
      - the order is free; it only happens with the fill out of range, which
        sets ``FILL_OVERFLOW`` or ``FILL_UNDERFLOW``
    * - ``MAP_SWAP`` in the control word of basic frame X
-     - samples of basic frame X use the old map, samples of X + 1 onwards the new one
+     - samples of basic frame X use the old map, samples of X + 1 onwards the new
+       one: the shadow as written by packets up to basic frame X; a
+       ``MAP_SHADOW`` write in the control word of X + 1 waits for the next swap
    * - ``MAP_SWAP`` write in the cycle in which a pending swap is done
      - the write wins, the new swap stays pending and ``MAP_SWAP`` reads 1
    * - two slots completing in one link cycle name the same carrier
@@ -737,7 +760,8 @@ Where requests meet
    * - frame strobe during local reset or before the configuration is valid
      - ignored
    * - frame strobe while ``READ_OFFSET`` counts down to a frame point
-     - the count restarts from the new strobe and the earlier frame point is dropped
+     - the count restarts from the new strobe and the earlier frame point is
+       dropped, unless ``READ_OFFSET`` is 0 at the new strobe
    * - writes to two local registers before the first is sent
      - one transfer carries both new values with the other three master copies
    * - configuration write to a local register while an earlier transfer is pending
@@ -802,7 +826,9 @@ The derivative reports the fill in 11 bits:
      - ``LOCAL_STATUS``
      - RO
      - 0
-     - [10:0] reference fill, [16] running, [17] local configuration valid,
+     - the local side's last status; from a local reset until
+       ``LOCAL_RESET_SEEN`` is set it shows the values from before the reset:
+       [10:0] reference fill, [16] running, [17] local configuration valid,
        [18] every coefficient phase written since the last local reset
 
 Choosing ``READ_OFFSET``

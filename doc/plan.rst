@@ -7,7 +7,7 @@ K-character flags per cycle of the 122.88 MHz recovered clock ``lnk_clk``. The
 block finds the hyperframe, decodes configuration packets from the
 vendor-specific control words, unpacks and decompresses the IQ samples of
 eight antenna-carriers, holds each carrier in a two-port delay buffer and
-reads them out on the radio PLL's ``loc_clk`` through a four-tap resampler
+reads them out on the radio PLL's ``loc_clk`` through a three-tap resampler
 that follows the link's rate. The up-converter receives two complex samples
 per local cycle, aligned to the 10 ms frame strobe. The ports and registers
 are specified in the interface specification. Release 2.0, the long-reach
@@ -186,8 +186,8 @@ counters keep running through ``VERIFY`` and ``LOCKED``; the hyperframe number
 counts 0 to 149 from the first start.
 
 In ``VERIFY`` a K28.5 away from the expected position is ignored. In the
-cycle in which ``VERIFY`` fails no new K28.5 is taken, and the hunt starts in
-the next cycle.
+cycle in which ``VERIFY`` fails or ``LOCKED`` loses the frame no new K28.5 is
+taken, and the hunt starts in the next cycle.
 
 Write pointer and write-valid flag
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
