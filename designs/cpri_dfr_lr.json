@@ -69,7 +69,8 @@
       "+test=registers",
       "+test=map_swap",
       "+test=strobe",
-      "+test=offset"
+      "+test=offset",
+      "+test=offset_restart"
     ]
   },
   "spec": "doc/plan.rst",

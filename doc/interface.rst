@@ -217,10 +217,8 @@ a multiple of 4.
 
 A strobe that is sampled while the read side counts ``READ_OFFSET`` down
 towards a frame point restarts the count from the new ``S``. The earlier frame
-point is dropped and never taken, unless ``READ_OFFSET`` is 0 at the new ``S``:
-the new frame point is then ``S``, and the earlier one is still taken. A
-strobe sampled at the frame point's own edge starts a new count, and that
-frame point is still taken.
+point is dropped and never taken. A strobe sampled at the frame point's own
+edge starts a new count, and that frame point is still taken.
 
 Resampling
 ^^^^^^^^^^
@@ -761,7 +759,7 @@ Where requests meet
      - ignored
    * - frame strobe while ``READ_OFFSET`` counts down to a frame point
      - the count restarts from the new strobe and the earlier frame point is
-       dropped, unless ``READ_OFFSET`` is 0 at the new strobe
+       dropped
    * - writes to two local registers before the first is sent
      - one transfer carries both new values with the other three master copies
    * - configuration write to a local register while an earlier transfer is pending

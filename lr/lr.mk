@@ -5,8 +5,8 @@ LR_FINAL_BUILD ?= build/lr_final
 LR_BUFFER_RAM = RM_IHPSG13_2P_1024x32_c2_bm_bist
 LR_SDC_FILE = constraints/cpri_dfr_lr_func.sdc
 
-LR_PATCHES = $(ECO3_PATCHES) lr/rtl.patch lr/tb.patch
-LR_FINAL_PATCHES = $(ECO3_FINAL_PATCHES) lr/final_rtl.patch lr/final_tb.patch
+LR_PATCHES = $(ECO3_PATCHES) lr/rtl.patch lr/tb.patch $(OFFSET_RESTART_PATCHES)
+LR_FINAL_PATCHES = $(ECO3_FINAL_PATCHES) lr/final_rtl.patch lr/final_tb.patch $(OFFSET_RESTART_PATCHES)
 LR_RTL_FILES = $(addprefix $(LR_BUILD)/src/,$(RTL_FILES) rtl/rev_cells.sv)
 LR_FINAL_RTL_FILES = $(addprefix $(LR_FINAL_BUILD)/src/,$(RTL_FILES) rtl/gain_stage.sv rtl/rev_cells.sv)
 LR_NETLIST = $(LR_BUILD)/synth/$(DESIGN_NAME).v

@@ -26,6 +26,8 @@ ci:
 	-@$(CI_STEP) eco23_bench $(MAKE) --no-print-directory ci-eco23-bench
 	-@$(CI_STEP) lr_bench $(MAKE) --no-print-directory ci-lr-bench
 	-@$(CI_STEP) eco4_bench $(MAKE) --no-print-directory ci-eco4-bench
+	-@$(CI_STEP) offset_restart $(MAKE) --no-print-directory -C tests/offset_restart offset-restart unchanged-runs \
+	  BUILD=$(CI_DIR)/offset_restart
 	@echo "==== summary"
 	@awk -F '\t' '{ printf "%-12s %-5s %5d s\n", $$1, $$2, $$3; total += $$3 } $$2 != "PASS" { failed++ } \
 	  END { printf "%-12s %-5s %5d s\n", "total", "", total; exit failed > 0 }' $(CI_DIR)/steps.tsv

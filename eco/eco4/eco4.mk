@@ -4,8 +4,13 @@
 ECO4_BUILD ?= build/eco4
 ECO4_FINAL_BUILD ?= build/eco4_final
 
-ECO4_PATCHES = $(ECO3_PATCHES) eco/eco4/rtl.patch eco/eco4/tb.patch
-ECO4_FINAL_PATCHES = $(ECO3_FINAL_PATCHES) eco/eco4/final_rtl.patch eco/eco4/final_tb.patch
+# Read control's offset count, mended in releases 1.4 and 2.0, and the bench
+# run that drives a strobe during a count
+OFFSET_RESTART_PATCHES = eco/offset_restart.patch eco/offset_restart_tb.patch
+
+ECO4_PATCHES = $(ECO3_PATCHES) eco/eco4/rtl.patch eco/eco4/tb.patch $(OFFSET_RESTART_PATCHES)
+ECO4_FINAL_PATCHES = $(ECO3_FINAL_PATCHES) eco/eco4/final_rtl.patch eco/eco4/final_tb.patch \
+	$(OFFSET_RESTART_PATCHES)
 
 ECO4_RTL_FILES = $(addprefix $(ECO4_BUILD)/src/,$(RTL_FILES) rtl/rev_cells.sv)
 ECO4_FINAL_RTL_FILES = $(addprefix $(ECO4_FINAL_BUILD)/src/,$(RTL_FILES) rtl/gain_stage.sv rtl/rev_cells.sv)
