@@ -95,8 +95,15 @@ signoff: final final-layout eco1-layout eco1-final-layout eco2-layout eco2-final
 	-@$(SIGNOFF_STEP) coef_lost_gates $(MAKE) --no-print-directory -C tests/eco4_coef_lost netlist \
 	  BUILD=$(SIGNOFF_DIR)/coef_lost_gates NETLIST_eco4=$(ECO4_RESULTS)/6_final.v NETLIST_eco4_final=$(ECO4_FINAL_RESULTS)/6_final.v
 	-@$(SIGNOFF_STEP) reset_race $(MAKE) --no-print-directory eco4-reset-race eco4-final-reset-race
+	-@$(SIGNOFF_STEP) offset_paths $(MAKE) --no-print-directory eco4-offset-paths eco4-final-offset-paths
 	-@$(SIGNOFF_STEP) fill_survivor $(MAKE) --no-print-directory -C tests/eco4_fill_survivor BUILD=$(SIGNOFF_DIR)/fill_survivor
 	-@$(SIGNOFF_STEP) derivative $(MAKE) --no-print-directory signoff-lr SIGNOFF_LR_LAYOUTS=
+	-@$(SIGNOFF_STEP) offset_restart $(MAKE) --no-print-directory -C tests/offset_restart offset-restart unchanged-runs \
+	  BUILD=$(SIGNOFF_DIR)/offset_restart
+	-@$(SIGNOFF_STEP) offset_restart_gates $(MAKE) --no-print-directory -C tests/offset_restart netlist \
+	  BUILD=$(SIGNOFF_DIR)/offset_restart_gates NETLIST_eco4=$(ECO4_RESULTS)/6_final.v \
+	  NETLIST_eco4_final=$(ECO4_FINAL_RESULTS)/6_final.v NETLIST_lr=$(LR_RESULTS)/6_final.v \
+	  NETLIST_lr_final=$(LR_FINAL_RESULTS)/6_final.v
 	@echo "==== sign-off summary"
 	@awk -F '\t' '{ printf "%-16s %-5s %6d s\n", $$1, $$2, $$3 } $$2 != "PASS" { failed++ } \
 	  END { exit failed > 0 }' $(SIGNOFF_DIR)/steps/steps.tsv

@@ -79,13 +79,14 @@ from = ["u_cfg.carrier_enable", "u_cfg.ref_carrier", "u_cfg.read_offset", "u_cfg
 reason = "no transfer to the local side starts while the load is due, so these hold still, and the master copies take them only on a status that the synchronized request brings"
 
 # The ECO's own targets
-# ECO 4 takes 21 spare cells and adds, removes, moves and resizes none.
+# ECO 4 takes 23 spare cells and adds, removes, moves and resizes none.
 # Its change list connects pins of those cells and moves the loads of one
-# read net, and with the two revision bits it touches N nets: the 21 nets
-# that it makes, the nets that the spares now read, the ties whose pins it
-# takes and the four nets of the revision bits (N = 54, the ECO log's
-# "nets to route"). The router may move one neighbouring net aside for each
-# net that it lays, so at most 2N nets are rerouted.
+# read net and the D pin of the offset count's busy flag, and with the two
+# revision bits it touches N nets: the 23 nets that it makes, the nets
+# that the spares now read, the ties whose pins it takes and the four nets
+# of the revision bits (N = 61, the ECO log's "nets to route"). The router
+# may move one neighbouring net aside for each net that it lays, so at most
+# 2N nets are rerouted.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -104,4 +105,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 108
+max = 122

@@ -66,21 +66,29 @@ $(eval $(call eco4_layout,ECO4_FINAL,$(ECO4_FINAL_BUILD),ECO3_FINAL,$(ECO4_FINAL
 $(eval $(call eco_reports,ECO4,ECO3,eco4))
 $(eval $(call eco_reports,ECO4_FINAL,ECO3_FINAL,eco4-final))
 
-# The reset term of the mark against every other change of its D input, at
-# both corners, from the routed timing's parasitics
-# $(1): variable prefix, $(2): make target prefix
-define eco4_reset_race
-.PHONY: $(2)-reset-race
-$(2)-reset-race: $$($(1)_FLOW)/routed_timing/fast.rpt eco/eco4/reset_race.tcl
+# A timing script on the routed layout at both corners, from the routed
+# timing's parasitics, with the pins of the map's gates that a variable names
+# $(1): variable prefix, $(2): make target, $(3): script, $(4): pin variable
+define eco4_corners
+.PHONY: $(2)
+$(2): $$($(1)_FLOW)/routed_timing/fast.rpt $(3) eco/eco4/layout.tcl
 	@for corner in slow fast; do \
 	  gate() { awk -F '\t' -v name=$$$$1 '$$$$1 == name { print $$$$4 }' $$($(1)_FLOW)/fix_map.tsv; }; \
 	  PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SDC=$(SDC_FILE) CORNER=$$$$corner \
-	  DEF=$$($(1)_FLOW)/6_final.def SPEF=$$($(1)_FLOW)/routed_timing/$$$$corner.spef \
-	  HOLD="$$$$(gate pend_busy_n)/A2,$$$$(gate pend_busy_n)/Y" \
-	  RIVALS="busy_term $$$$(gate pend_busy_n)/A1 hold_terms $$$$(gate pend_next)/A" \
-	  $(PNR_RUN) eco/eco4/reset_race.tcl | grep '^reset race\|^FIGURE' || exit 1; \
+	  DEF=$$($(1)_FLOW)/6_final.def SPEF=$$($(1)_FLOW)/routed_timing/$$$$corner.spef $$($(4)) \
+	  $(PNR_RUN) $(3) | grep '^reset race\|^gate paths\|^FIGURE' || exit 1; \
 	done
 endef
 
-$(eval $(call eco4_reset_race,ECO4,eco4))
-$(eval $(call eco4_reset_race,ECO4_FINAL,eco4-final))
+# The reset term of the mark against every other change of its D input
+RESET_RACE_PINS = HOLD="$$(gate pend_busy_n)/A2,$$(gate pend_busy_n)/Y" \
+	RIVALS="busy_term $$(gate pend_busy_n)/A1 hold_terms $$(gate pend_next)/A"
+
+$(eval $(call eco4_corners,ECO4,eco4-reset-race,eco/eco4/reset_race.tcl,RESET_RACE_PINS))
+$(eval $(call eco4_corners,ECO4_FINAL,eco4-final-reset-race,eco/eco4/reset_race.tcl,RESET_RACE_PINS))
+
+# Setup and hold through the gates that clear the offset count's busy flag
+OFFSET_PATH_PINS = PINS="strobe $$(gate busy_kept_n)/A1 zero $$(gate busy_kept_n)/A2 busy $$(gate busy_kept_n)/B1"
+
+$(eval $(call eco4_corners,ECO4,eco4-offset-paths,eco/eco4/gate_paths.tcl,OFFSET_PATH_PINS))
+$(eval $(call eco4_corners,ECO4_FINAL,eco4-final-offset-paths,eco/eco4/gate_paths.tcl,OFFSET_PATH_PINS))

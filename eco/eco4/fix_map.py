@@ -38,6 +38,14 @@ FLOPS = [
     ("lost", "lnk_clk", "eco4_lost_next", "lnk_reset_n", "eco4_lost"),
 ]
 
+# The offset count's busy flag, cleared by a strobe taken with READ_OFFSET 0.
+# These gates are placed after the coefficient mark's, on the spares that it
+# leaves free, so that the mark keeps its own map.
+OFFSET_GATES = [
+    ("busy_kept_n", "oai21", {"A1": "strobe_take_n", "A2": "offset_zero_n", "B1": "busy_next"}, "eco4_busy_kept_n"),
+    ("busy_kept", "inv", {"A": "eco4_busy_kept_n"}, "eco4_busy_kept"),
+]
+
 # Nets on the path from the bridge's next state to the mark, which arrives
 # late in the cycle, weigh more when the gates are placed
 CRITICAL = {"state_next_1", "state_next_0", "eco4_idle_next", "eco4_busy_seen", "eco4_pend_busy_n",
@@ -254,7 +262,9 @@ def main():
     def is_sticky(bits):
         return all(bits[bit] == (bit == 1) for bit in range(16))
 
+    busy = netlist.flop("u_loc.u_rd_ctrl.offset_busy")
     signals = {
+        "busy_next": [netlist.pins[busy]["D"]],
         "state_next_1": [d("u_cfg.cfg_state[1]")],
         "state_next_0": [d("u_cfg.cfg_state[0]")],
         "coef_write": [netlist.pins[gate_cell[0]]["GATE"]],
@@ -267,6 +277,10 @@ def main():
         "write_sticky": ([command] + address, lambda b: b[0] and is_sticky(b[1:]), 6),
         "cmd_data_7": ([q("u_ctrl.cmd_data[7]")], lambda b: b[0], 3),
         "sticky_select": (address, is_sticky, 6),
+        "strobe_take_n": ([q(f"u_loc.u_rd_ctrl.{name}") for name in ("strobe_q", "strobe_prev", "coef_loaded",
+                                                                     "ref_valid")] + [q("u_cfg.cfg_valid")],
+                          lambda b: not (b[0] and not b[1] and b[2] and b[3] and b[4]), 4),
+        "offset_zero_n": ([q(f"u_cfg.read_offset[{bit}]") for bit in range(16)], any, 6),
     }
 
     # Take a signal's complement through a spare inverter where no net with
@@ -280,9 +294,10 @@ def main():
         if not complement:
             sys.exit(f"fix map: no net carries {signal} or its complement")
         signals[signal + "_n"] = complement
-        GATES.insert(0, (signal + "_inverted", "inv", {"A": signal + "_n"}, "eco4_" + signal))
-        for index, (name, role, inputs, output) in enumerate(GATES):
-            GATES[index] = (name, role, {pin: "eco4_" + signal if source == signal else source
+        gates = GATES if any(signal in inputs.values() for name, role, inputs, output in GATES) else OFFSET_GATES
+        gates.insert(0, (signal + "_inverted", "inv", {"A": signal + "_n"}, "eco4_" + signal))
+        for index, (name, role, inputs, output) in enumerate(gates):
+            gates[index] = (name, role, {pin: "eco4_" + signal if source == signal else source
                                          for pin, source in inputs.items()}, output)
         print(f"fix map: {signal} taken from its complement through an inverter")
 
@@ -340,6 +355,12 @@ def main():
             resets.add(netlist.pins[inst]["RESET_B"])
     signals["lnk_reset_n"] = sorted(resets)
 
+    # Pins that the fix moves to its own nets: the read data's loads to the
+    # multiplexer, and the offset count's busy flag to the gate that clears it
+    # on a strobe taken with READ_OFFSET 0
+    moved_pins = {"eco4_read_7": netlist.loads(signals["read_data_7"][0]), "eco4_busy_kept": [(busy, "D")]}
+    moved_points = {net: [netlist.cells[inst][1:] for inst, pin in pins] for net, pins in moved_pins.items()}
+
     report = open(args.report, "w")
     report.write("signal\tnet\tdriver\tx_um\ty_um\tloads\n")
     for signal, found in sorted(signals.items()):
@@ -361,123 +382,132 @@ def main():
     free = {(island, role): inst for island, roles in islands.items() for role, inst in roles.items()}
     print(f"fix map: {len(islands)} islands, {len(free)} spare cells")
 
-    # Place each gate on the free spare of its role nearest its pins, again
-    # with the gates' places known, until nothing moves
-    own = {gate[3] for gate in GATES} | {flop[4] for flop in FLOPS}
-    users = collections.defaultdict(list)
-    for name, role, inputs, output in GATES:
-        for signal in inputs.values():
-            users[signal].append(name)
-    for name, clock, data, reset, output in FLOPS:
-        users[data].append(name)
-
-    places = {}
-    choice = {}
-
-    def signal_place(signal):
-        if signal in own:
-            return places.get(producer[signal])
-        return None
-
-    producer = {gate[3]: gate[0] for gate in GATES}
-    producer.update({flop[4]: flop[0] for flop in FLOPS})
-    units = [(name, role, inputs, output) for name, role, inputs, output in GATES] + \
-            [(name, "ff_" + clock.split("_")[0], {"D": data}, output) for name, clock, data, reset, output in FLOPS]
-
-    def fixed_points(unit):
-        name, role, inputs, output = unit
-        points = []
-        for signal in inputs.values():
-            if signal in own:
-                place = signal_place(signal)
-                if place:
-                    points.append(place)
-            else:
-                here = places.get(name)
-                copies = signals[signal]
-                copy = copies[0] if here is None else min(copies, key=lambda net: distance(netlist.position(net), here))
-                points.append(netlist.position(copy))
-        for user in users[output]:
-            if user in places:
-                points.append(places[user])
-        if output == "eco4_read_7":
-            points += [netlist.cells[inst][1:] for inst, pin in netlist.loads(signals["read_data_7"][0])]
-        return points
-
-    # Start every gate at the centre of the signals found on one net alone
-    single = [netlist.position(nets[0]) for signal, nets in signals.items() if len(nets) == 1]
-    start = (sum(p[0] for p in single) / len(single), sum(p[1] for p in single) / len(single))
-    for unit in units:
-        places[unit[0]] = start
-
-    for sweep in range(8):
-        taken = set()
-        moved = 0
-        order = sorted(units, key=lambda unit: -len(fixed_points(unit)))
-        for unit in order:
-            name, role = unit[0], unit[1]
-            points = fixed_points(unit) or [(0.0, 0.0)]
-            centre = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-            best = min((distance(centre, netlist.cells[inst][1:]), key) for key, inst in free.items()
-                       if key[1] == role and key not in taken)
-            taken.add(best[1])
-            if choice.get(name) != best[1]:
-                moved += 1
-            choice[name] = best[1]
-            places[name] = netlist.cells[free[best[1]]][1:]
-        if moved == 0:
-            break
-    print(f"fix map: gates placed after {sweep + 1} sweeps")
-
-    # Then move gates to free spares, or swap two gates of one kind, while the
-    # new wire, each net by its pins' bounding box and the late nets four
-    # times over, gets shorter
-    read_loads = [netlist.cells[inst][1:] for inst, pin in netlist.loads(signals["read_data_7"][0])]
-
-    def wire(where):
-        total = 0.0
-        for signal in own:
-            points = [where[producer[signal]]] + [where[user] for user in users[signal]]
-            if signal == "eco4_read_7":
-                points += read_loads
-            weight = CRITICAL_WEIGHT if signal in CRITICAL else 1
-            total += weight * (max(p[0] for p in points) - min(p[0] for p in points) +
-                               max(p[1] for p in points) - min(p[1] for p in points))
-        for name, role, inputs, output in units:
+    # Place one group of gates and flops on the free spares
+    def place_group(gates, flops, free):
+        # Place each gate on the free spare of its role nearest its pins, again
+        # with the gates' places known, until nothing moves
+        own = {gate[3] for gate in gates} | {flop[4] for flop in flops}
+        users = collections.defaultdict(list)
+        for name, role, inputs, output in gates:
             for signal in inputs.values():
-                if signal not in own:
-                    weight = CRITICAL_WEIGHT if signal in CRITICAL else 1
-                    total += weight * min(distance(netlist.position(net), where[name]) for net in signals[signal])
-        return total
+                users[signal].append(name)
+        for name, clock, data, reset, output in flops:
+            users[data].append(name)
 
-    where = dict(places)
-    cost = wire(where)
-    for sweep in range(30):
-        best = None
-        taken = set(choice.values())
-        for name, role, inputs, output in units:
-            options = [("move", key) for key in free if key[1] == role and key not in taken]
-            options += [("swap", other[0]) for other in units if other[1] == role and other[0] > name]
-            for kind, target in options:
-                trial = dict(where)
-                if kind == "move":
-                    trial[name] = netlist.cells[free[target]][1:]
+        places = {}
+        choice = {}
+
+        def signal_place(signal):
+            if signal in own:
+                return places.get(producer[signal])
+            return None
+
+        producer = {gate[3]: gate[0] for gate in gates}
+        producer.update({flop[4]: flop[0] for flop in flops})
+        units = [(name, role, inputs, output) for name, role, inputs, output in gates] + \
+                [(name, "ff_" + clock.split("_")[0], {"D": data}, output) for name, clock, data, reset, output in flops]
+
+        def fixed_points(unit):
+            name, role, inputs, output = unit
+            points = []
+            for signal in inputs.values():
+                if signal in own:
+                    place = signal_place(signal)
+                    if place:
+                        points.append(place)
                 else:
-                    trial[name], trial[target] = where[target], where[name]
-                trial_cost = wire(trial)
-                if trial_cost < cost - 0.5 and (best is None or trial_cost < best[0]):
-                    best = (trial_cost, name, kind, target)
-        if best is None:
-            break
-        cost, name, kind, target = best
-        if kind == "move":
-            choice[name] = target
-            where[name] = netlist.cells[free[target]][1:]
-        else:
-            choice[name], choice[target] = choice[target], choice[name]
-            where[name], where[target] = where[target], where[name]
-    places.update(where)
-    print(f"fix map: {sweep} moves and swaps shorten the new wire to {cost:.0f} um")
+                    here = places.get(name)
+                    copies = signals[signal]
+                    copy = copies[0] if here is None else min(copies, key=lambda net: distance(netlist.position(net), here))
+                    points.append(netlist.position(copy))
+            for user in users[output]:
+                if user in places:
+                    points.append(places[user])
+            points += moved_points.get(output, [])
+            return points
+
+        # Start every gate at the centre of the signals found on one net alone
+        read = {signal for gate in gates for signal in gate[2].values()}
+        read |= {flop[2] for flop in flops} | {flop[3] for flop in flops}
+        single = [netlist.position(nets[0]) for signal, nets in signals.items() if len(nets) == 1 and signal in read]
+        start = (sum(p[0] for p in single) / len(single), sum(p[1] for p in single) / len(single))
+        for unit in units:
+            places[unit[0]] = start
+
+        for sweep in range(8):
+            taken = set()
+            moved = 0
+            order = sorted(units, key=lambda unit: -len(fixed_points(unit)))
+            for unit in order:
+                name, role = unit[0], unit[1]
+                points = fixed_points(unit) or [(0.0, 0.0)]
+                centre = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+                best = min((distance(centre, netlist.cells[inst][1:]), key) for key, inst in free.items()
+                           if key[1] == role and key not in taken)
+                taken.add(best[1])
+                if choice.get(name) != best[1]:
+                    moved += 1
+                choice[name] = best[1]
+                places[name] = netlist.cells[free[best[1]]][1:]
+            if moved == 0:
+                break
+        print(f"fix map: gates placed after {sweep + 1} sweeps")
+
+        # Then move gates to free spares, or swap two gates of one kind, while the
+        # new wire, each net by its pins' bounding box and the late nets four
+        # times over, gets shorter
+        def wire(where):
+            total = 0.0
+            for signal in own:
+                points = [where[producer[signal]]] + [where[user] for user in users[signal]]
+                points += moved_points.get(signal, [])
+                weight = CRITICAL_WEIGHT if signal in CRITICAL else 1
+                total += weight * (max(p[0] for p in points) - min(p[0] for p in points) +
+                                   max(p[1] for p in points) - min(p[1] for p in points))
+            for name, role, inputs, output in units:
+                for signal in inputs.values():
+                    if signal not in own:
+                        weight = CRITICAL_WEIGHT if signal in CRITICAL else 1
+                        total += weight * min(distance(netlist.position(net), where[name]) for net in signals[signal])
+            return total
+
+        where = dict(places)
+        cost = wire(where)
+        for sweep in range(30):
+            best = None
+            taken = set(choice.values())
+            for name, role, inputs, output in units:
+                options = [("move", key) for key in free if key[1] == role and key not in taken]
+                options += [("swap", other[0]) for other in units if other[1] == role and other[0] > name]
+                for kind, target in options:
+                    trial = dict(where)
+                    if kind == "move":
+                        trial[name] = netlist.cells[free[target]][1:]
+                    else:
+                        trial[name], trial[target] = where[target], where[name]
+                    trial_cost = wire(trial)
+                    if trial_cost < cost - 0.5 and (best is None or trial_cost < best[0]):
+                        best = (trial_cost, name, kind, target)
+            if best is None:
+                break
+            cost, name, kind, target = best
+            if kind == "move":
+                choice[name] = target
+                where[name] = netlist.cells[free[target]][1:]
+            else:
+                choice[name], choice[target] = choice[target], choice[name]
+                where[name], where[target] = where[target], where[name]
+        places.update(where)
+        print(f"fix map: {sweep} moves and swaps shorten the new wire to {cost:.0f} um")
+        return units, own, choice, places
+
+    units, own, choice, places = place_group(GATES, FLOPS, free)
+    left = {key: inst for key, inst in free.items() if key not in choice.values()}
+    offset_units, offset_own, offset_choice, offset_places = place_group(OFFSET_GATES, [], left)
+    units += offset_units
+    own |= offset_own
+    choice.update(offset_choice)
+    places.update(offset_places)
 
     # Take the copy of each found signal nearest its user, under the fanout limit
     added = collections.Counter()
@@ -529,11 +559,11 @@ def main():
             report.write(f"{name}\tRESET_B\t{net}\t{len(netlist.loads(net))}\t{reset_place[0]:.1f}\t"
                          f"{reset_place[1]:.1f}\t{distance(reset_place, place):.1f}\n")
 
-    # Move the read data's loads to the multiplexer
-    read_net = signals["read_data_7"][0]
-    for inst, pin in netlist.loads(read_net):
-        changes.write(f"connect\t{inst}\t{pin}\teco4_read_7\n")
-        net_pins["eco4_read_7"].append(netlist.cells[inst][1:])
+    # Move the pins to the fix's nets
+    for net, pins in sorted(moved_pins.items()):
+        for inst, pin in pins:
+            changes.write(f"connect\t{inst}\t{pin}\t{net}\n")
+            net_pins[net].append(netlist.cells[inst][1:])
 
     # Estimate each new wire by its pins' bounding box
     report.write("\nnet\tpins\tlength_um\n")

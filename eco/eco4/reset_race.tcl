@@ -1,29 +1,9 @@
 # Reset assertion against the mark of ECO 4
 
-set platform $::env(PLATFORM_DIR)
-set sram $::env(SRAM_DIR)
-set corner $::env(CORNER)
-set suffix [dict get {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}} $corner]
-set macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
-
 # Time the clear arcs, so that the reset's fall reaches through the flops
 set sta_preset_clear_arcs_enabled 1
 
-# Read the libraries, the layout and its parasitics
-read_liberty $platform/lib/sg13g2_stdcell_[lindex $suffix 0].lib
-foreach macro $macros {
-  read_liberty $sram/lib/${macro}_[lindex $suffix 1].lib
-}
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-foreach macro $macros {
-  read_lef $sram/lef/$macro.lef
-}
-read_def $::env(DEF)
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
-set_case_analysis 0 [get_ports scan_mode]
+source [file join [file dirname [info script]] layout.tcl]
 
 # Time from the reset synchronizer's output to the last pin of a chain
 set source [get_pins -of_objects [get_cells u_lnk_rst.stages\[1\]*] -filter "direction == output"]
