@@ -564,7 +564,7 @@ the specification.
        from the active-high root of the link reset tree, which lies on the
        reset path of every register that the mark reads.
      - ``make eco4-reset-race`` and ``make eco4-final-reset-race``: the reset
-       term is first by 1.38 / 1.88 ns (slow) and 0.50 / 0.70 ns (fast).
+       term is first by 1.40 / 1.88 ns (slow) and 0.51 / 0.70 ns (fast).
        The check fails with the reset term taken through a state flop.
    * - DR-50
      - A mark that power-up left at random outlived a first status that

@@ -1070,7 +1070,9 @@ ECO 4 (release 1.4) is the first change of function in metal alone. It adds
 ``STICKY`` bit 7, ``COEF_LOST`` (interface specification, section
 *Coefficient word lost in a link reset*), on spare cells of ECO 2's islands,
 and sets the revision field to 0x21 (base) and 0x22 (final) by moving bits 4
-and 5 between the cells of their pairs.
+and 5 between the cells of their pairs. On two more spares it mends read
+control's offset count, so that every strobe taken ends a count that is
+running (interface specification, section *Timing from the frame strobe*).
 
 Logic
 ^^^^^
@@ -1105,6 +1107,18 @@ a local reset (``status_take & fresh``). The mark holds:
 
 The multiplexer on read data bit 7 needs no other term, because the old read
 logic gives 0 on that bit at the ``STICKY`` address.
+
+In the offset count, a strobe taken with ``READ_OFFSET`` at 0 has its frame
+point at once, but before the mend it left ``offset_busy`` set, so a count
+that was running went on and took the superseded strobe's frame point too.
+Two gates clear the flag in that cycle, at its D pin, from the complements
+of the strobe take and of the zero test that the netlist already has::
+
+  offset_busy' = offset_busy'_old & !(strobe_take & read_offset == 0)
+
+The RTL clears the flag in the count's branch (``~offset_hit &
+~strobe_take``), which is the same function, because a strobe taken with a
+value other than 0 loads the count in the branch before it.
 
 Four maps were laid out. The first put ``state' != IDLE`` through a NOR2 at
 the state logic and three more gates on the west side, about 550 um away. At
@@ -1160,8 +1174,11 @@ shorter.
    * - ``pend``, ``lost``
      - spare flops of ``lnk_clk``
      - ``coef_pend``, ``sticky[7]``
+   * - ``busy_kept_n``, ``busy_kept``
+     - OAI21, INV
+     - ``offset_busy'``
 
-The base takes these 18 gates and two flops. The final revision adds an
+The base takes these 20 gates and two flops. The final revision adds an
 inverter, because its synthesis left only the complement of the ``STICKY``
 write strobe.
 
@@ -1177,10 +1194,12 @@ fanout limit of eight, and puts each gate on the free spare of its kind
 nearest the mean of its pins, sweeping until no gate moves. It then moves
 gates to free spares, or swaps two of one kind, while the new wire gets
 shorter. Each flop takes the nearest ``lnk_clk`` leaf that drives flops
-alone and has room. The islands below are those of the ECO's layouts (runs:
-ECO 4).
+alone and has room. The offset count's two gates are placed afterwards in
+the same way, on the spares that the mark leaves free, so that the mark
+keeps the map that was timed. The islands below are those of the ECO's
+layouts (runs: ECO 4; strobe during a count).
 
-.. list-table:: Base revision, 20 spare cells in 9 islands
+.. list-table:: Base revision, 22 spare cells in 9 islands
    :header-rows: 1
 
    * - Island
@@ -1210,8 +1229,11 @@ ECO 4).
    * - 39
      - NOR2 ``idle_next``
      - ``cfg_state`` next value
+   * - 53
+     - OAI21 ``busy_kept_n``, INV ``busy_kept``
+     - read control's strobe take, ``READ_OFFSET`` zero test, ``offset_busy``
 
-.. list-table:: Final revision, 21 spare cells in 8 islands
+.. list-table:: Final revision, 23 spare cells in 8 islands
    :header-rows: 1
 
    * - Island
@@ -1238,9 +1260,13 @@ ECO 4).
    * - 25
      - NOR2 ``first_wait``
      - ``status_seen``, first status after a local reset
+   * - 59
+     - OAI21 ``busy_kept_n``, INV ``busy_kept``
+     - read control's strobe take, ``READ_OFFSET`` zero test, ``offset_busy``
 
-The new wires add 4.8 mm (base) and 5.0 mm (final) in all, each net
-estimated by its pins' bounding box. The longest are ``sticky[7]`` to its
+The new wires add 5.2 mm (base) and 5.6 mm (final) in all, each net
+estimated by its pins' bounding box, of which the offset count's gates take
+0.4 and 0.6 mm. The longest are ``sticky[7]`` to its
 loads (589 um base), the multiplexer's output to the return FIFO
 (495 um final), the coefficient write strobe (467 um base), the cleared
 ``STICKY`` write term (447 um final) and the bridge's idle next state to
@@ -1286,9 +1312,18 @@ layouts give (worst path through any gate of the class, the crossing from
    * - link reset to ``sticky[7]``, recovery / removal
      - +5.095 / +4.766 ns
      - +0.826 / +0.944 ns
+   * - strobe take, ``READ_OFFSET`` and the old next state to
+       ``offset_busy``
+     - +3.569 / +4.123 ns
+     - +0.373 / +0.387 ns
 
-The worst setup path of each revision is the one of ECO 3 (+0.482 ns base,
-+0.687 ns final), and the worst hold path too.
+The rows of the mark come from the layouts of the mark alone (runs: ECO 4).
+With the offset count's gates routed as well, the path through the state's
+next value reads +0.692 / +3.251 ns setup and +0.558 / +0.474 ns hold, within
+0.011 ns of them, and the offset count's row comes from ``make
+eco4-offset-paths`` and ``make eco4-final-offset-paths`` (runs: strobe during
+a count). The worst setup path of each revision is the one of ECO 3 (+0.482
+ns base, +0.687 ns final), and the worst hold path too.
 
 The reset is asserted asynchronously, so the mark's D input must not dip
 while the reset clears the registers that it reads. The reset term enters
@@ -1306,17 +1341,17 @@ routed parasitics, and fail if the reset term is not first:
      - Slow, base / final
      - Fast, base / final
    * - ``pend_busy_n`` low through the reset term, latest
-     - 0.795 / 0.601 ns
-     - 0.319 / 0.236 ns
+     - 0.799 / 0.601 ns
+     - 0.321 / 0.236 ns
    * - the state term at the OAI21, earliest
-     - 2.177 / 2.480 ns
-     - 0.822 / 0.934 ns
+     - 2.194 / 2.481 ns
+     - 0.828 / 0.934 ns
    * - the other hold terms at the NAND2, earliest
-     - 2.465 / 3.195 ns
-     - 0.921 / 1.209 ns
+     - 2.484 / 3.243 ns
+     - 0.927 / 1.213 ns
 
-The reset term wins by 1.38 ns (base) and 1.88 ns (final) at the slow
-corner and by 0.50 ns and 0.70 ns at the fast corner. The check failed, as
+The reset term wins by 1.40 ns (base) and 1.88 ns (final) at the slow
+corner and by 0.51 ns and 0.70 ns at the fast corner. The check failed, as
 it must, when the reset term was taken through a state flop instead. A
 ``COEF_HI`` executed in the cycle in which the reset begins may or may not
 leave its word and its mark, as any register write then.
@@ -1365,10 +1400,10 @@ check. A violation stops the stage, since a diode is a base-layer cell; the
 fix would then be a jump to a higher layer near the gate, routed in the ECO
 script. Neither revision had a violation.
 
-After ECO 4 the base has 538 spare cells (99 islands) and the final 543
+After ECO 4 the base has 536 spare cells (99 islands) and the final 541
 (101 islands). Every island keeps a flop of each clock that it serves but
 islands 21 and 24 (base) and 12 and 13 (final), which have given their
-``lnk_clk`` flop, and 29 of the larger islands in either revision keep
+``lnk_clk`` flop, and 28 of the larger islands in either revision keep
 their AOI21, OAI21 and MUX2. With those two flops gone, the free
 ``lnk_clk`` spare flops no longer reach every register within 200 um: the
 farthest register lies 215.2 um from one in the base (3 registers beyond
