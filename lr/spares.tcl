@@ -15,6 +15,44 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Buffer every input port that still meets logic
+# Port buffering left ulk_rd_ready of the final revision on an AND2, so the
+# port had no buffer, which the port rule of sign-off refuses. The buffer is
+# held, because timing repair may remove a buffer put in by hand.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set bare {}
+  foreach iterm [$net getITerms] {
+    if {![regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+      lappend bare $iterm
+    }
+  }
+  if {[llength $bare] == 0} {
+    continue
+  }
+  set load [lindex $bare 0]
+  lassign [[$load getInst] getLocation] x y
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_1 -net [get_nets [$net getName]] \
+                -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+                -buffer_name port_buffer -net_name port_net]
+  set_dont_touch $buffer
+  puts "spares: input [$bterm getName] met [llength $bare] cells with no buffer, now buffered by [get_full_name $buffer]"
+  incr port_buffers
+}
+if {$port_buffers > 0} {
+  detailed_placement
+}
+
 # Read the loads of each revision bit from the synthesized netlist
 # The floorplan stage removes the unused cell of each pair as dead logic and
 # gives the used cell's load a tie cell of its own, which tie sharing then

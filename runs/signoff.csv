@@ -85,15 +85,15 @@ cpri_dfr_eco4,die_area_um2,3.87367e+06
 cpri_dfr_eco4,die_aspect,1.5
 cpri_dfr_eco4,excepted_endpoints,7634
 cpri_dfr_eco4,exceptions,16
-cpri_dfr_eco4,hold_slack_ns,0.098954
+cpri_dfr_eco4,hold_slack_ns,0.098952
 cpri_dfr_eco4,max_delays_ns,8
 cpri_dfr_eco4,period_ns,8.138
-cpri_dfr_eco4,power_mw,52.659
+cpri_dfr_eco4,power_mw,52.6596
 cpri_dfr_eco4,read_latency_spread,0
-cpri_dfr_eco4,setup_slack_ns,0.482114
-cpri_dfr_eco4,synth_cells,32585
+cpri_dfr_eco4,setup_slack_ns,0.482115
+cpri_dfr_eco4,synth_cells,32572
 cpri_dfr_eco4,timed_endpoints,34522
-cpri_dfr_eco4,wire_length_um,3.08858e+06
+cpri_dfr_eco4,wire_length_um,3.08879e+06
 cpri_dfr_final,bench_read_latency_cycles,10
 cpri_dfr_final,bench_samples_per_kcycle,2000
 cpri_dfr_final,bench_workload_end_ns,371096
@@ -180,15 +180,15 @@ cpri_dfr_final_eco4,die_area_um2,3.87367e+06
 cpri_dfr_final_eco4,die_aspect,1.5
 cpri_dfr_final_eco4,excepted_endpoints,8446
 cpri_dfr_final_eco4,exceptions,16
-cpri_dfr_final_eco4,hold_slack_ns,0.101452
+cpri_dfr_final_eco4,hold_slack_ns,0.101451
 cpri_dfr_final_eco4,max_delays_ns,8
 cpri_dfr_final_eco4,period_ns,8.138
-cpri_dfr_final_eco4,power_mw,55.4337
+cpri_dfr_final_eco4,power_mw,55.4334
 cpri_dfr_final_eco4,read_latency_spread,0
 cpri_dfr_final_eco4,setup_slack_ns,0.686811
-cpri_dfr_final_eco4,synth_cells,35601
+cpri_dfr_final_eco4,synth_cells,35645
 cpri_dfr_final_eco4,timed_endpoints,36238
-cpri_dfr_final_eco4,wire_length_um,3.3376e+06
+cpri_dfr_final_eco4,wire_length_um,3.33806e+06
 cpri_dfr_final_lr,bench_read_latency_cycles,10
 cpri_dfr_final_lr,bench_samples_per_kcycle,2000
 cpri_dfr_final_lr,bench_workload_end_ns,387762
@@ -213,19 +213,19 @@ cpri_dfr_lr,bench_read_latency_cycles,8
 cpri_dfr_lr,bench_samples_per_kcycle,2000
 cpri_dfr_lr,bench_workload_end_ns,387762
 cpri_dfr_lr,bench_workload_start_ns,141968
-cpri_dfr_lr,cell_area_um2,749166
+cpri_dfr_lr,cell_area_um2,746128
 cpri_dfr_lr,core_area_um2,5.47303e+06
 cpri_dfr_lr,die_area_um2,5.62214e+06
 cpri_dfr_lr,die_aspect,1.5
-cpri_dfr_lr,excepted_endpoints,8418
+cpri_dfr_lr,excepted_endpoints,8416
 cpri_dfr_lr,exceptions,18
-cpri_dfr_lr,hold_slack_ns,0.096108
+cpri_dfr_lr,hold_slack_ns,0.086068
 cpri_dfr_lr,max_delays_ns,8
 cpri_dfr_lr,multicycles,3
 cpri_dfr_lr,period_ns,8.138
-cpri_dfr_lr,power_mw,52.1778
+cpri_dfr_lr,power_mw,51.8162
 cpri_dfr_lr,read_latency_spread,0
-cpri_dfr_lr,setup_slack_ns,0.505123
-cpri_dfr_lr,synth_cells,32509
-cpri_dfr_lr,timed_endpoints,33891
-cpri_dfr_lr,wire_length_um,3.12397e+06
+cpri_dfr_lr,setup_slack_ns,0.094516
+cpri_dfr_lr,synth_cells,33814
+cpri_dfr_lr,timed_endpoints,33890
+cpri_dfr_lr,wire_length_um,3.23533e+06
