@@ -134,8 +134,10 @@ grt: $(FLOW_BUILD)/5_1_grt.def
 ROUTE_INPUTS = $(FLOW_BUILD)/grt.sha256 $(FLOW_CONFIG) tools/route_repair.tcl tools/tools.mk scripts/scale_rc_rules.py \
 	$(LAYOUT_INPUTS)
 
-# Sign-off takes the fast corner's RC as the nominal capacitance times 0.88
+# Sign-off takes the fast corner's RC as the nominal capacitance times 0.88,
+# and the slow corner's as the nominal times 1.12
 MIN_RC_FACTOR = 0.88
+MAX_RC_FACTOR = 1.12
 
 $(FLOW_BUILD)/route.sha256: $(FLOW_BUILD)/5_1_grt.def FORCE
 	$(call input_hash,$@,$(ROUTE_INPUTS),route)
@@ -144,6 +146,7 @@ $(FLOW_BUILD)/5_2_route.def: $(FLOW_BUILD)/route.sha256 $(FLOW_BUILD)/5_1_grt.de
 	@echo "detailed route of $(DESIGN_NAME)"
 	mkdir -p $(FLOW_BUILD)/rules
 	python3 scripts/scale_rc_rules.py $(PLATFORM_DIR)/rcx_patterns.rules $(MIN_RC_FACTOR) $(FLOW_BUILD)/rules/rcx_min_rc.rules
+	python3 scripts/scale_rc_rules.py $(PLATFORM_DIR)/rcx_patterns.rules $(MAX_RC_FACTOR) $(FLOW_BUILD)/rules/rcx_max_rc.rules
 	$(ORFS) do-5_2_route
 	ODB=$(RESULTS)/5_2_route.odb DEF=$@ $(PNR_RUN) flow/write_def.tcl
 

@@ -26,3 +26,10 @@ export FUNC_SDC = $(PROJECT_ROOT)/constraints/cpri_dfr_lr_func.sdc
 # same placement was 3.01 ns at 1000 um and 2.41 ns at 1300 um.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 1300 \
                   $(CTS_SKEW_FLAG) $(CTS_MAX_SKEW) -root_buf sg13g2_buf_16 -repair_clock_nets
+
+# Repair on the detailed routes
+# After the block's repair, limits are mended once more on the slow corner's
+# capacitance, which sign-off reads as the nominal times 1.12, so that a net
+# left just under a limit on nominal capacitance keeps it there too.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_repair_lr.tcl
+export ROUTE_RCX_RULES_MAX_RC = $(WORK_HOME)/rules/rcx_max_rc.rules

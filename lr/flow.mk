@@ -9,7 +9,7 @@ LR_STAGE ?= final
 
 # Files that the derivative's settings read besides the stages' own
 LR_LAYOUT_INPUTS = flow/config.mk lr/floorplan.tcl constraints/cpri_dfr_func.sdc lr/spares.tcl lr/spares_revision.py \
-	eco/eco2/islands.py eco/eco2/place.tcl eco/nets.tcl
+	eco/eco2/islands.py eco/eco2/place.tcl eco/nets.tcl tools/route_repair.tcl tools/route_repair_lr.tcl
 
 # Run the Makefile's stages with the derivative's settings
 # $(1): build folder, $(2): RTL files, $(3): targets, $(4): further variables
