@@ -690,6 +690,61 @@ One row per run that decided something. Timing is at the slow corner
      - 757,933 / 814,653
      - 55.0% / 56.5%
      - :doc:`make_signoff`, :doc:`eco4`
+   * - ECO 4 with the offset count's fix (22 / 23 spares): final SIGNOFF PASS, base OPEN on mutants only
+     - routed, full sign-off
+     - +0.482 / +0.687
+     - 0
+     - +0.099 / +0.101 (fast)
+     - none reported (ECO's global routes)
+     - 0
+     - 39,799 / 43,462
+     - 757,933 / 814,653
+     - 55.0% / 56.5%
+     - :doc:`offset_restart`
+   * - long-reach base with the offset count's fix (cpri_dfr_lr): SIGNOFF PASS
+     - routed, full sign-off
+     - +0.095
+     - 0
+     - +0.086 (fast)
+     - 55 gcell edges
+     - 0
+     - 40,784
+     - 746,128
+     - 54.1%
+     - :doc:`offset_restart`
+   * - long-reach final with the offset count's fix, first layout: FAIL on an unbuffered input port
+     - routed, full sign-off
+     - +0.221
+     - 0
+     - +0.078 (fast)
+     - not read
+     - 0
+     - not read
+     - not read
+     - not read
+     - :doc:`offset_restart`
+   * - long-reach final, port buffered: FAIL on one pin's capacitance at the slow corner
+     - routed, full sign-off
+     - +0.503
+     - 0
+     - +0.096 (fast)
+     - not read
+     - 0
+     - not read
+     - 811,970 (to 5 digits)
+     - not read
+     - :doc:`offset_restart`
+   * - long-reach final, limits repaired on the slow corner's capacitance (cpri_dfr_final_lr): SIGNOFF PASS
+     - routed, full sign-off
+     - +0.503
+     - 0
+     - +0.096 (fast)
+     - 243 gcell edges
+     - 0
+     - 44,288
+     - 811,988
+     - 55.3%
+     - :doc:`offset_restart`
 
 Cell area is the placed standard-cell area without fill and macros, and the
 overflow is the router's last global-route figure. The release 1.1 rows come

@@ -176,47 +176,59 @@ logic moved the whole placement, so every figure moved.
      - Base, release 2.0
      - Base, with the fix
      - Final, release 2.0
-     - Final, with the fix
+     - Final, with the fix, first layout
+     - Final, with the fix, released
    * - setup, slow corner (routed timing)
      - +0.505 ns
      - +0.095 ns
      - +0.784 ns
      - +0.221 ns
+     - +0.503 ns
    * - hold, fast corner (routed timing)
      - +0.096 ns
      - +0.086 ns
      - +0.100 ns
      - +0.078 ns
+     - +0.096 ns
    * - read from a buffer over two cycles, setup / hold
      - +3.677 / +2.471 ns
      - +3.808 / +2.554 ns
      - +2.895 / +2.465 ns
      - +3.336 / +2.542 ns
+     - +4.449 / +2.540 ns
    * - spare islands (with the larger gates)
      - 120 (34)
      - 109 (34)
      - 127 (29)
+     - 130 (36)
      - 130 (36)
    * - spare cells, tie cells
      - 650, 394
      - 606, 361
      - 653, 410
      - 700, 426
+     - 700, 426
    * - farthest register from a spare flop, ``lnk_clk`` / ``loc_clk``
      - 144.7 / 194.3 um
      - 139.5 / 133.1 um
      - 153.0 / 135.7 um
+     - 139.7 / 139.7 um
      - 139.7 / 139.7 um
    * - detailed route violations
      - 0
      - 0
      - 0
      - 0
+     - 0
 
 The worst setup path of the new base runs from the command address to the
-return FIFO (+0.095 ns), and of the final from the unpacker's slot to its
-mapped index (+0.221 ns), both on the link side; neither passes the changed
-logic, which is on the local side. The revision compare (``make lr-compare``) passes: both
+return FIFO (+0.095 ns), and of the final's first layout from the unpacker's
+slot to its mapped index (+0.221 ns), both on the link side; neither passes
+the changed logic, which is on the local side. The final's first layout
+failed sign-off (below) and was laid out again at commit 12076c6; that is
+the released layout, whose worst setup path runs from the unpacker's
+sample valid to the write distributor's data (+0.503 ns), again on the link
+side. The revision compare (``make lr-compare``) passes: both
 revisions have the same macros and the same Metal5 and TopMetal1 supply
 shapes. The floorplan and scan check passes on both (16 chains, revision
 field 0x03 and 0x04 by tie pairs).
@@ -263,12 +275,59 @@ Port buffering had left ``ulk_rd_ready`` on an AND2 from the floorplan on.
 detailed placement, and holds the buffer; the base's layout is unchanged
 (same DEF, ``f71893b310b097ea``), and the final's new layout
 (``82cfb73974f0708a``) meets routed timing at +0.503 ns setup and +0.096 ns
-hold. That layout has not been signed off yet, so ``cpri_dfr_final_lr``
-keeps release 2.0's recorded figures and is open.
+hold. Its sign-off (``signoff run --record``) then failed the electrical
+check on one buffer::
 
-The kit's extra DRC rules passed on both ECO 4 layouts (1689 s and 1738
-s); their runs on the derivative were started and not read. ``make
-eco4-handoff``, ``eco4-final-handoff``, ``lr-handoff`` and
-``lr-final-handoff`` passed every view check (the last on the final
-revision's first new layout). CI and a clean checkout were not run on these
-commits.
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst rebuffer12602/X 303.9 fF (at most 300)
+
+The router's repair after detailed routing extracts nominal capacitance, and
+sign-off reads the slow corner on the nominal times 1.12, so a ``buf_1``
+that the repair left at about 271 fF broke the limit there. Commit 12076c6
+gives the derivative a second repair after the block's, without hold
+repair, on extraction rules with the capacitance times 1.12 (the route
+stage writes them beside the fast corner's). On the final revision it found
+three capacitance violations, resized one cell and added two buffers; the
+base's layout came out the same (DEF ``f71893b310b097ea``), so its sign-off
+stands. The final's layout of 12076c6 (``00a5b188beb0fe14``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``signoff run --only slack,electrical``
+     - SIGNOFF PARTIAL, electrical 19 of 19, slack 39 of 39
+   * - ``signoff run --record``
+     - SIGNOFF PASS, 30 passed
+   * - setup, slow / hold, fast (sign-off)
+     - +0.503 / +0.096 ns
+   * - read from a buffer over two cycles (``make lr-final-read-path``)
+     - +4.449 / +2.540 ns
+   * - power on the workload, IR drop
+     - 54.444 mW, 0.079%
+   * - placed cells, cell area, utilization
+     - 44,288, 811,988 um2, 55.3%
+   * - ``lnk_clk`` insertion / skew, slow
+     - 2.354 / 0.373 ns
+   * - ``loc_clk`` insertion / skew, slow
+     - 2.226 / 0.348 ns
+   * - global-route overflow, detailed route violations
+     - 243 gcell edges, 0
+   * - floorplan and scan check, revision compare
+     - PASS, PASS
+   * - ``make lr-final-handoff``
+     - every view check PASS
+
+The kit's extra DRC rules (``signoff run signoff/cpri_dfr_lr_decks.toml
+--only drc`` and its final twin) passed on both derivative layouts, 1478 s
+and 1755 s, and on both ECO 4 layouts (1689 s and 1738 s). ``make
+eco4-handoff``, ``eco4-final-handoff`` and ``lr-handoff`` passed every view
+check on the layouts of commit 5ea4843.
+
+On a new build machine the layouts were rebuilt from the committed files
+at 8 threads (the derivative at 7): the eight DEFs of releases 1.1 to 1.3
+equal those listed in the clean-checkout sign-off record, ECO 4's DEFs are ``f5574a8170f4dd59`` (base) and ``2a582e9f2a8cdb98``
+(final), the derivative base's is ``f71893b310b097ea`` as above. A second
+``signoff run --record`` of ``cpri_dfr_eco4`` on that rebuild gave the same
+result, SIGNOFF OPEN on the pending mutant item with the same five
+survivors, and left every recorded figure of the level unchanged.

@@ -193,22 +193,22 @@ cpri_dfr_final_lr,bench_read_latency_cycles,10
 cpri_dfr_final_lr,bench_samples_per_kcycle,2000
 cpri_dfr_final_lr,bench_workload_end_ns,387762
 cpri_dfr_final_lr,bench_workload_start_ns,141984
-cpri_dfr_final_lr,cell_area_um2,801807
+cpri_dfr_final_lr,cell_area_um2,811988
 cpri_dfr_final_lr,core_area_um2,5.47303e+06
 cpri_dfr_final_lr,die_area_um2,5.62214e+06
 cpri_dfr_final_lr,die_aspect,1.5
 cpri_dfr_final_lr,excepted_endpoints,9228
 cpri_dfr_final_lr,exceptions,18
-cpri_dfr_final_lr,hold_slack_ns,0.100468
+cpri_dfr_final_lr,hold_slack_ns,0.09588
 cpri_dfr_final_lr,max_delays_ns,8
 cpri_dfr_final_lr,multicycles,3
 cpri_dfr_final_lr,period_ns,8.138
-cpri_dfr_final_lr,power_mw,55.4199
+cpri_dfr_final_lr,power_mw,54.4445
 cpri_dfr_final_lr,read_latency_spread,0
-cpri_dfr_final_lr,setup_slack_ns,0.783919
-cpri_dfr_final_lr,synth_cells,35475
+cpri_dfr_final_lr,setup_slack_ns,0.502546
+cpri_dfr_final_lr,synth_cells,35636
 cpri_dfr_final_lr,timed_endpoints,35606
-cpri_dfr_final_lr,wire_length_um,3.51426e+06
+cpri_dfr_final_lr,wire_length_um,3.26842e+06
 cpri_dfr_lr,bench_read_latency_cycles,8
 cpri_dfr_lr,bench_samples_per_kcycle,2000
 cpri_dfr_lr,bench_workload_end_ns,387762
