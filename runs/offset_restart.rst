@@ -331,3 +331,34 @@ equal those listed in the clean-checkout sign-off record, ECO 4's DEFs are ``f55
 ``signoff run --record`` of ``cpri_dfr_eco4`` on that rebuild gave the same
 result, SIGNOFF OPEN on the pending mutant item with the same five
 survivors, and left every recorded figure of the level unchanged.
+
+Release runs, CI and a clean checkout
+-------------------------------------
+
+``signoff run --release``, one level at a time, on the layouts above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+   * - ``cpri_dfr_final_lr``
+     - SIGNOFF PASS, 31 passed (record compared)
+   * - ``cpri_dfr_lr``
+     - SIGNOFF PASS, 30 passed
+   * - ``cpri_dfr_final_eco4``
+     - SIGNOFF PASS, 31 passed
+
+``cpri_dfr_eco4`` was not run with ``--release``, since its pending mutant
+item fails every release run. The last of these runs overlapped the first
+seven minutes of the clean checkout's ``make signoff`` below.
+
+CI from a fresh clone of commit 0a84c6f, with an empty home folder: 12 of
+12 steps passed in 656 s, ``offset_restart`` among them (45 s).
+
+A fresh clone of commit 0a84c6f with an empty build folder built all twelve
+layouts (``make final final-layout eco1-layout`` ... ``lr-final-layout``, 8
+threads) in 22 min 35 s, and every DEF equals the working tree's: releases
+1.1 to 1.3 as listed in the clean-checkout sign-off record, ECO 4
+``f5574a8170f4dd59`` and ``2a582e9f2a8cdb98``, the derivative
+``f71893b310b097ea`` and ``00a5b188beb0fe14``.
