@@ -745,6 +745,17 @@ One row per run that decided something. Timing is at the slow corner
      - 811,988
      - 55.3%
      - :doc:`offset_restart`
+   * - releases 1.4 and 2.0 with the offset count's fix, clean checkout (commit 0a84c6f): make signoff whole, 74 of 74 steps; SIGNOFF PASS at final_eco4, lr and final_lr, eco4 OPEN on mutants only
+     - GDS of all twelve, full sign-off of all twelve
+     - +0.482 / +0.687 (ECO 4), +0.095 / +0.503 (derivative)
+     - 0
+     - +0.099 / +0.101, +0.086 / +0.096 (fast)
+     - none reported (ECO 4), 55 / 243 gcell edges (derivative)
+     - 0
+     - 39,799 / 43,462, 40,784 / 44,288
+     - 757,933 / 814,653, 746,128 / 811,988
+     - 55.0% / 56.5%, 54.1% / 55.3%
+     - :doc:`make_signoff`, :doc:`offset_restart`
 
 Cell area is the placed standard-cell area without fill and macros, and the
 overflow is the router's last global-route figure. The release 1.1 rows come

@@ -1,6 +1,37 @@
 Clean-checkout sign-off
 =======================
 
+Releases 1.4 and 2.0 with the offset count's fix
+-------------------------------------------------
+
+A fresh clone of commit 0a84c6f, with an empty build folder and an empty
+HOME, built all twelve layouts with ``make final final-layout eco1-layout
+eco1-final-layout eco2-layout eco2-final-layout eco3-layout
+eco3-final-layout eco4-layout eco4-final-layout lr-layout lr-final-layout``
+on 8 threads in 22 min 35 s. Every DEF equals the working tree's byte for
+byte: the eight of releases 1.1 to 1.3 those recorded under Release 2.0
+below, ECO 4 ``f5574a8170f4dd59`` (base) and ``2a582e9f2a8cdb98`` (final),
+the derivative ``f71893b310b097ea`` (base) and ``00a5b188beb0fe14``
+(final). ``make signoff`` then found the layouts current and judged the
+twelve levels one at a time in 135 min 36 s; all 74 of its steps passed
+(the derivative's 14 among them)::
+
+    SIGNOFF OPEN cpri_dfr (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN cpri_dfr_final (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cpri_dfr_eco1 / final_eco1 / eco2 / final_eco2 / eco3 / final_eco3: 31 passed each
+    SIGNOFF OPEN cpri_dfr_eco4 (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cpri_dfr_final_eco4: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS cpri_dfr_lr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS cpri_dfr_final_lr: 31 passed; not applicable: rebuilt, levels, faults
+
+Every level's record matched. The release 1.1 levels read OPEN on their
+placed-cell goals and ``cpri_dfr_eco4`` on its pending mutant item, as
+before. The offset count's steps passed: ``offset_restart`` (44 s),
+``offset_restart_gates`` on the four routed netlists (19 s) and
+``offset_paths`` (9 s). Its first seven minutes overlapped the last
+``signoff run --release`` of the working tree (runs: strobe during a
+count).
+
 Release 1.4
 -----------
 

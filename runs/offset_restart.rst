@@ -362,3 +362,8 @@ threads) in 22 min 35 s, and every DEF equals the working tree's: releases
 1.1 to 1.3 as listed in the clean-checkout sign-off record, ECO 4
 ``f5574a8170f4dd59`` and ``2a582e9f2a8cdb98``, the derivative
 ``f71893b310b097ea`` and ``00a5b188beb0fe14``.
+
+``make signoff`` in that clone then passed all 74 steps in 135 min 36 s,
+with SIGNOFF PASS at ``cpri_dfr_final_eco4``, ``cpri_dfr_lr`` and
+``cpri_dfr_final_lr``, OPEN at ``cpri_dfr_eco4`` on the pending mutant
+item, and every other level as before (runs: clean-checkout sign-off).
